@@ -1,0 +1,141 @@
+Alamosa-EXU design review
+=========================
+
+Before design work began, concrete cases were worked through the
+architecture of the cluster step by step, and each fault that a case could
+show was fixed in the specification. Severity is high where a program gets a
+wrong result, a write is lost or a limit is broken, and medium where
+throughput or sign-off margin suffers. Cases R1 to R8 come from a first
+reading and S1 to S5 from a second reading of the revised architecture. The
+tests are runs of the testbench, chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A shift/branch result written to r10 at edge 5 is lost to a reader
+       whose read address the macro captures at that same edge, because the
+       macro returns the old word and no bypass source still holds the
+       result. Every MAC write, delayed write and queued load write leaves
+       the same gap.
+     - high
+     - One last-write register for each bank (word, address and valid) is a
+       bypass source in the cycle after each write.
+     - ``+test=bypass``
+   * - R2
+     - Four even writes fill the even port for edges 5 to 8. A load to r8
+       arrives at edge 4, bundle Y reads it and writes r8 + r9 at edge 8,
+       and the queued load then writes at edge 9, so r8 goes back to the
+       older loaded value.
+     - high
+     - Writes to one register take effect in the order in which they become
+       visible. A queued load that a younger pipeline write overtakes is
+       dropped and stops forwarding.
+     - ``+test=order``
+   * - R3
+     - ``op_stall`` is a registered port, so its value at edge k cannot see
+       the bundle presented for edge k. A bundle that writes a bank whose
+       window is full is accepted, and its write misses the 7-cycle or
+       9-cycle limit or is lost. A combinational stall would have only
+       117 ps.
+     - high
+     - ``op_stall`` depends only on state and assumes worst-case bundles
+       (final rule in S3). The load-queue state reaches the stall one cycle
+       late, and the queue depth allows for it.
+     - ``+test=ports``, and the RTL assertions on write latency and queue
+       overflow in every run
+   * - R4
+     - ``core_rst_n`` falls before edge 1 and the domain is reset at edge 3,
+       but ``op_stall`` rises only one edge later, so the bundle handed over
+       at edge 3 is lost.
+     - high
+     - ``op_stall`` rises from the first stage of the reset synchronizer and
+       falls only after the intake has left reset.
+     - ``+test=core_reset``
+   * - R5
+     - A core reset while the acknowledge is in the ``cfg_clk``
+       synchronizer clears the read data, so the requester completes the
+       read with 0 or misses the acknowledge, depending on the phase of the
+       clocks. A ``cfg_clk`` reset 1 ns after a write cannot undo the write
+       that the core performs at 3 ns.
+     - high
+     - The core-side handshake flip-flops are reset only by ``cfg_rst_n``
+       synchronized into ``core_clk``. A core reset only delays serving a
+       request, and a request that the core has seen before a ``cfg_clk``
+       reset is completed in the core.
+     - ``+test=cfg_reset``, ``+test=regport``
+   * - R6
+     - Loads every cycle to even registers keep the queue at about nine
+       entries, and a stall on any queued load refuses every bundle that
+       writes the even bank for as long as the stream lasts.
+     - medium
+     - Bundles are refused for load traffic only while a queue holds 6 or
+       more loads, and the queue depth of 16 is derived from the write-port
+       rules. A full-rate stream to one bank still stalls the slots, as the
+       specification states.
+     - ``+test=ports``
+   * - R7
+     - With ``MULTIPLIERS`` = 4 and a two-cycle MAC bundle under one stall,
+       shift/branch operations fall to 0.5 per cycle, and the write of the
+       second half can reach cycle 10.
+     - medium
+     - Not built, because the block is built with 8 multipliers and any
+       other value stops elaboration. The rule for a build with 4 is written
+       into the specification (MAC write window 8 to 9, spacing of MAC
+       operations as in S5).
+     - In the test plan of a build with 4 (the write-latency assertion),
+       not run
+   * - R8
+     - ``st_`` and ``br_`` are driven by registers behind clock gates. Gated
+       branches are balanced coarsely, and port registers must stay within
+       5% of the period or 30 ps of the mean clock arrival.
+     - medium
+     - No clock gate drives a port register. Those registers use an enable
+       on the D side.
+     - The CI floorplan check script, which fails on a port register behind
+       a clock gate, and sign-off's clocks check at every corner
+   * - S1
+     - An older pipeline write overwrote a newer load return to the same
+       register when the pipeline write yielded its port cycle to the load,
+       or when the load took a free port cycle before the window of the
+       write opened.
+     - high
+     - A value that becomes visible cancels every older unwritten write to
+       its register (specification, "Write ordering").
+     - ``+test=order``
+   * - S2
+     - Stalls changed the results of a program, because latencies counted
+       in cycles elapse while bundles are refused.
+     - high
+     - Program rules are counted in accepted bundles, and reads that break
+       them get either value. The testbench checks its own stimulus against
+       the rules.
+     - ``+test=random`` with stalls, and the testbench's program-rule check
+   * - S3
+     - The registered stall for edge k cannot see bundle k-1, so the write
+       ports were overcommitted.
+     - high
+     - The stall uses bundle k-2 from the op register and assumes
+       worst-case bundles k-1 and k.
+     - ``+test=ports``
+   * - S4
+     - Yielding the slack of a write to a load pushed a later write past its
+       limit.
+     - high
+     - Pipeline writes never yield. Loads wait in the queue, whose depth is
+       derived from this rule.
+     - ``+test=ports``
+   * - S5
+     - With four multipliers the registered stall cannot keep one
+       shift/branch operation per cycle.
+     - medium
+     - Not built. The rule for a build with 4, written into the
+       specification, is that the compiler places a bundle without a MAC
+       operation between two MAC operations, and the intake asserts it.
+     - In the test plan of a build with 4 (the intake assertion), not run

@@ -1,0 +1,786 @@
+Alamosa-EXU specification
+=========================
+
+Alamosa-EXU (level ``exu``) is the fixed-point execution cluster of one VLIW
+baseband DSP core. Each cycle it accepts a bundle of two decoded operations,
+reads their operands from a 128 x 64-bit register file held in ten two-port
+macros, executes one shift/branch operation and one complex multiply-accumulate
+operation, and writes results back through two write ports that it shares
+with load returns. It runs at 983.04 MHz (1.01725 ns) at the SS corner
+(0.63 V, 100 C), with hold also closed at FF.
+
+The ports are listed in the interface description (doc/interface.rst). This
+document gives the behaviour that the reference model and the testbench check,
+and the structure that the RTL follows.
+
+Bundles and slots
+-----------------
+
+A bundle is accepted at a rising edge of ``core_clk`` at which ``op_stall`` is
+low. Slot 0 (``op0_``) carries a shift/branch operation and an optional store,
+slot 1 (``op1_``) a MAC operation. A slot whose valid is low carries nothing.
+A bundle with both valids low is still accepted and counts as a bundle.
+
+``op_stall`` is the output of a register. Its value at edge k is computed
+during the cycle that ends at edge k-1, when bundle k-2 is in the op register
+and bundle k-1 is still at the inputs. It therefore depends only on state.
+
+Numbering
+~~~~~~~~~
+
+Edges and cycles are numbered per bundle: the bundle is accepted at edge 0,
+and cycle n is the cycle that ends at edge n. A value that is *visible in
+cycle v* can be selected by any operand read performed in cycle v or later.
+A bundle accepted at edge a performs all of its register reads (both slots
+and the store) in cycle a+2.
+
+Slot 0 encoding (``op0_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ========  ===================================================
+bits         field     meaning
+===========  ========  ===================================================
+[95:91]      opcode    shift/branch operation, see below
+[90:89]      width     lane width: 0 = 8, 1 = 16, 2 = 32, 3 = 40 bits
+[88]         use_imm   operand B is ``imm`` sign-extended to 64 bits
+[87:81]      rd        destination register
+[80:74]      ra        operand A register
+[73:67]      rb        operand B register (read when use_imm is 0)
+[66:60]      rs        store-data register
+[59]         st_en     drive the value of ``rs`` on the store port
+[58:56]      cond      branch condition
+[55:32]      --        reserved, must be zero
+[31:0]       imm       immediate, or the branch target
+===========  ========  ===================================================
+
+Slot 1 encoding (``op1_data``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ========  ===================================================
+bits         field     meaning
+===========  ========  ===================================================
+[95:91]      opcode    MAC operation, see below
+[90]         wb        write the rounded lanes back to ``rd``
+[89]         set       accumulator set of each lane (0 or 1)
+[88]         --        reserved, must be zero
+[87:81]      rd        destination register
+[80:74]      ra        operand A register
+[73:67]      rb        operand B register
+[66:0]       --        reserved, must be zero
+===========  ========  ===================================================
+
+Register r is in the even bank when r[0] is 0 and in the odd bank otherwise,
+at index r[6:1].
+
+Shift/branch operations
+-----------------------
+
+Operand A is register ``ra``. Operand B is register ``rb``, or the immediate
+when ``use_imm`` is 1. Lanes are ``width`` bits wide and start at bit 0. With
+width 40 there is one lane, bits [39:0], and result bits [63:40] are copies of
+result bit 39. The partitioned adder follows "The Design and Optimization of
+BSU in YHFT-DX", section 2.1: eight 8-bit groups whose carries are passed on
+or cut according to the lane width.
+
+======  =======  =========  ==========================================================
+code    name     class      result
+======  =======  =========  ==========================================================
+0       NOP      --         no register write
+1       ADD      adder      each lane: (A + B) mod 2^width
+2       SUB      adder      each lane: (A - B) mod 2^width
+3       CMPEQ    adder      each lane: all ones if A = B, else zero
+4       CMPLT    adder      each lane: all ones if A < B (signed), else zero
+5       CMPLTU   adder      each lane: all ones if A < B (unsigned), else zero
+6       AND      adder      A & B, 64 bits
+7       OR       adder      A | B, 64 bits
+8       XOR      adder      A ^ B, 64 bits
+9       ANDN     adder      A & ~B, 64 bits
+10      MOV      adder      B
+11      LSH      shifter    logical shift of A[39:0], zero fill, zero-extended
+12      ASH      shifter    arithmetic shift of A[39:0], sign-extended from bit 39
+13      NORM     shifter    normalize shift of A[39:0], sign-extended from bit 39
+14      EXP      shifter    exponent of A[39:0]; updates the block exponent
+15      BEXR     shifter    block exponent, which is then reset to -39
+16      BR       --         branch resolution, no register write
+======  =======  =========  ==========================================================
+
+Codes 17 to 31 are treated as NOP. Operations with ``width`` 3 compare and
+add over bits [39:0]; CMP results are then all ones or zero in all 64 bits.
+AND to MOV ignore ``width``.
+
+Shifts
+~~~~~~
+
+The shift amount s is B[7:0] read as a signed number (-128 to 127), as in the
+shift control code of "A high-frequency low-power shifter for a 16-bit DSP"
+(section 1). A positive s shifts left, a negative s shifts right by -s. The
+field is 40 bits wide, so every bit is shifted out when \|s\| is 40 or more.
+
+* LSH: zeros fill from both sides. Result bits [63:40] are zero.
+* ASH: a left shift fills zeros from the right; a right shift fills copies of
+  A[39] from the left. The 40-bit result is sign-extended to 64 bits.
+* NORM: the amount is -s, so that the exponent from EXP normalizes the value.
+  A left shift fills zeros from the right. A right shift treats A[39:0] as a
+  value that has overflowed by one bit and fills the inverse of A[39] from the
+  left, in the way the paper's high-half normalization fills the carry. The
+  40-bit result is sign-extended to 64 bits.
+
+Exponent detect and block exponent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+EXP counts the redundant sign bits of A[39:0]: the number of leading bits
+equal to A[39], minus one (0 to 39). The exponent is e = -count, from -39 to
+0, written to ``rd`` sign-extended to 64 bits. This follows the exponent
+detector and exponent comparator of "A high-frequency low-power shifter for a
+16-bit DSP" (sections 2.2 and 2.3).
+
+The block exponent is a signed 8-bit register. Every EXP operation sets it to
+the larger of its value and e, in cycle 4. BEXR writes the block exponent to
+``rd`` (sign-extended) and sets it to -39, also in cycle 4. Reset sets it to
+-39. The register port can read and write it.
+
+Branches
+~~~~~~~~
+
+BR compares lane 0 of A and B at the given ``width`` and drives
+``br_valid`` high for one cycle in cycle 4, with ``br_taken`` and
+``br_target`` = ``imm``. B is always register ``rb`` for BR.
+
+====  ======  =====================
+cond  name    taken when
+====  ======  =====================
+0     EQ      A = B
+1     NE      A != B
+2     LT      A < B, signed
+3     GE      A >= B, signed
+4     LTU     A < B, unsigned
+5     GEU     A >= B, unsigned
+6     AL      always
+7     NV      never
+====  ======  =====================
+
+``br_valid`` is low in every cycle in which no BR is in cycle 4. ``br_taken``
+and ``br_target`` are zero when ``br_valid`` is low.
+
+Stores
+~~~~~~
+
+When ``st_en`` is 1, the value of ``rs`` as read in cycle 2 is driven on
+``st_data`` in cycle 3 with ``st_valid`` high. ``st_valid`` is low and
+``st_data`` is zero in every other cycle. A store can go with any slot-0
+opcode, NOP included.
+
+MAC operations
+--------------
+
+Operand A holds two complex numbers of 16-bit signed parts,
+x0 = A[15:0] + j A[31:16] and x1 = A[47:32] + j A[63:48]; operand B holds
+y0 and y1 in the same way. Each lane has two 40-bit accumulators, and ``set``
+selects one of them in every lane. The four lanes hold the real and imaginary
+parts of the two products: lane 0 = Re(x0 y0), lane 1 = Im(x0 y0), lane 2 =
+Re(x1 y1), lane 3 = Im(x1 y1). Each lane's product p is the exact sum of two
+16 x 16 products, sign-extended to 40 bits. Eight multipliers are used in
+every multiply operation.
+
+======  ======  =================================================
+code    name    accumulator of each lane
+======  ======  =================================================
+0       NOP     unchanged, no write-back
+1       CMUL    p of x * y
+2       CMAC    acc + p of x * y
+3       CMULC   p of x * conj(y)
+4       CMACC   acc + p of x * conj(y)
+5       ACCWB   unchanged, always writes back
+6       ACCCLR  zero, no write-back
+======  ======  =================================================
+
+Codes 7 to 31 are treated as NOP. With x * conj(y), lane 0 = a0 b0 + a1 b1
+and lane 1 = a1 b0 - a0 b1, where a0, a1 are the parts of x and b0, b1 those
+of y. The sum wraps modulo 2^40. When the signed 40-bit sum overflows, the
+sticky accumulator-overflow flag is set.
+
+The accumulate is done in cycle 5. A MAC operation in the next bundle uses
+the accumulator that this one wrote, with no gap.
+
+Write-back
+~~~~~~~~~~
+
+Operations 1 to 4 with ``wb`` = 1, and ACCWB, write the four lanes of the
+selected set, as they are after this operation's cycle 5, to ``rd``. Each lane
+v is rounded and saturated to 16 bits:
+
+* round half up: t = floor((v + 2^14) / 2^15);
+* saturate: t is clipped to -32768 .. 32767, and the sticky saturation flag
+  is set if it was clipped.
+
+``rd`` receives {t3, t2, t1, t0}, lane 0 in bits [15:0]. The convergent
+rounding revision replaces the first step by round half to even.
+
+Latencies and program rules
+---------------------------
+
+==========================  ================  ===================  ==========
+result                      visible in cycle  latency in bundles   write edge
+==========================  ================  ===================  ==========
+adder class                 3                 1                    5 to 7
+shifter class               4                 2                    5 to 7
+MAC write-back              6                 4                    7 to 9
+load return (at edge t)     t+1               --                   t+1 or later
+==========================  ================  ===================  ==========
+
+The latency of an operation is counted in accepted bundles. A program must
+keep two rules, which the compiler enforces and the testbench checks on its
+own stimulus:
+
+1. A bundle must not read a register that an earlier bundle's operation
+   writes until that operation's latency has passed: bundle j reads a
+   register written by bundle i only if j - i is at least the latency.
+2. A bundle must not write a register that an earlier bundle's operation
+   writes until that operation's latency has passed.
+
+Because bundles are counted, stalls do not change the results of a program
+that keeps these rules. A read that breaks rule 1 gets either value, and the
+testbench never makes one.
+
+When both slots of one bundle name the same ``rd``, the MAC result is written
+last and stays. Rule 1 forbids reading that register before the MAC latency
+has passed.
+
+Write ordering
+~~~~~~~~~~~~~~
+
+Writes to one register take effect in the order in which they become visible.
+When a value becomes visible, every older write to the same register that has
+not yet reached the macros is cancelled, both in the write stage and in the
+bypass, so that an older write can never overwrite a newer one. This covers:
+
+* an older load in the load queue that a pipeline result overtakes (it is
+  dropped);
+* an older pipeline write that is still waiting for its write edge when a
+  newer load return arrives (it is dropped);
+* an older load in the queue that a newer load to the same register
+  overtakes (it is dropped).
+
+When a load return and a pipeline result for the same register become
+visible in the same cycle, the pipeline result wins and the load is dropped.
+
+A read in cycle v returns the youngest value of the register that is visible
+in cycle v. A value written at edge v-1, whose address the macro captured at
+that same edge, is returned by the bank's last-write register.
+
+Write ports
+-----------
+
+Each bank has one write port, which writes all five copies of that bank. A
+pipeline write always has priority over a load. The intake assigns each write
+its edge at decode, in cycle 1: the earliest free edge of its window on its
+bank (shift/branch 5 to 7, MAC 7 to 9), the shift/branch write first. It
+keeps a reservation of each bank's port for the next ten edges.
+
+The stall for edge k is computed in the cycle that ends at edge k-1, from the
+reservations, bundle k-2 (in the op register), and two worst-case bundles:
+bundle k-1, unless ``op_stall`` already refuses it, and bundle k. A worst-case
+bundle writes both slots' results to one bank. The stall is raised when, on
+either bank, the four worst-case writes cannot all be placed by the same
+earliest-free rule. Because the rule places any subset of those writes at
+least as well, every accepted bundle finds its edges, and every write lands
+within 7 cycles (shift/branch) or 9 (MAC) of acceptance.
+
+Loads use the edges at which no pipeline write is due on their bank. A load
+return captured at edge t is written at edge t+1 if the port is free and the
+bank's queue is empty; otherwise it waits in that bank's queue.
+
+Load queue depth
+~~~~~~~~~~~~~~~~
+
+Each bank's queue holds 16 loads. Bundles are refused while either queue
+holds 6 or more loads (the threshold), and that state reaches ``op_stall`` one
+cycle late. When a queue first reaches 6 entries at edge c, bundles can still
+be accepted at edges c and c+1. The last of them writes by edge c+10, so the
+port can be taken by pipeline writes for at most ten more edges, during which
+at most ten more loads arrive. The queue therefore never holds more than 16
+loads, and an assertion checks it.
+
+A load stream at the full rate of one load per cycle to one bank uses every
+edge of that bank's port. Once the queue reaches the threshold, bundles are
+refused for as long as the stream lasts.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge handshake on
+``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr``
+and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. For a read,
+``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then drops
+``cfg_req``, and must wait for ``cfg_ack`` to fall before the next request.
+The access itself is performed in the core clock domain, in the cycle in which
+the synchronized request is first seen.
+
+``cfg_addr`` is a byte address. Bits [1:0] are ignored. Unmapped addresses
+read zero and ignore writes.
+
+=======  ========  ======  ==============  ============================================
+address  name      access  reset           contents
+=======  ========  ======  ==============  ============================================
+0x00     ID        RO      0x45585501      identification
+0x04     CTRL      RW      0x00000001      bit 0: counters enabled
+0x08     STATUS    RW1C    0               bit 0: accumulator overflow, bit 1: write-back saturation
+0x0C     BLKEXP    RW      0xFFFFFFD9      block exponent, bits [7:0] written, read sign-extended
+0x10     BUNDLES   RW      0               accepted bundles with at least one valid slot
+0x14     MACOPS    RW      0               accepted MAC operations with opcode 1 to 4
+0x18     STALLS    RW      0               cycles in which ``op_stall`` is high out of reset
+=======  ========  ======  ==============  ============================================
+
+The counters count only while CTRL bit 0 is 1 and wrap at 2^32. A write to a
+counter sets it to the written value.
+
+When a register-port access meets an operation on the same register in the
+same core cycle: a write to BLKEXP wins over an EXP or BEXR update, a write to
+a counter wins over its increment, and a flag that is set in the cycle of a
+write-one-to-clear stays set.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous to the
+clocks. Each is synchronized by two flip-flops in its own domain and acts
+synchronously, because the scan flip-flops have no asynchronous reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* ``op_stall`` is high at every edge at which the intake is in reset. It is
+  set from the first synchronizer stage, one edge before the domain's reset
+  takes effect, and falls one edge after the domain leaves reset.
+* Load returns that arrive while the domain is in reset are dropped.
+* Pipeline state, the load queues, the reservations, the accumulators (to
+  zero), the block exponent (to -39), STATUS, CTRL and the counters are reset.
+  The register file keeps its contents.
+* The register port serves no request while the core is in reset. The
+  core-side handshake flip-flops (request synchronizer, acknowledge, read-data
+  holding register) are reset only by ``cfg_rst_n``, so a core reset never
+  cuts a handshake: a request is served after the core leaves reset, and one
+  already acknowledged completes normally with the data it read.
+
+Register-port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``cfg_ack`` and ``cfg_rdata`` are low while the ``cfg_clk`` domain is in
+  reset, and requests are ignored until it leaves reset.
+* ``cfg_rst_n`` is also synchronized into ``core_clk`` and resets the
+  core-side handshake flip-flops. A request that the core has already seen is
+  completed in the core (a write takes effect), and the ``cfg_clk`` side
+  forgets it.
+
+Clocks, scan and test
+---------------------
+
+``core_clk`` runs at 983.04 MHz. ``cfg_clk`` runs at 50 MHz and is
+asynchronous to it. In the scan shift mode (``shift``) both clocks run at
+10 ns and ``scan_en`` is 1; in the functional mode (``func``) ``scan_en`` is 0.
+Every flip-flop is on one of eight scan chains: chains 0 to 6 hold the
+``core_clk`` flip-flops and chain 7 the ``cfg_clk`` flip-flops. Clock gates
+take ``scan_en`` as their test enable. No clock gate drives a port register.
+
+Structure
+---------
+
+The RTL has one module per file. The top level ``exu`` holds the reset
+synchronizers and instances of the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - module
+     - contents
+     - instance
+   * - ``exu``
+     - top level, reset synchronizers, unit instances
+     - (top)
+   * - ``exu_intake``
+     - op registers, field decode, write-edge assignment and the reservation
+       of each bank's write port for the next ten edges, ``op_stall``, the
+       cycle-2 control register, store port registers
+     - ``u_intake``
+   * - ``exu_bypass``
+     - operand select for one read port in cycle 2
+     - five, ``g_bypass[n].u_bypass`` for s0, s1, m0, m1 and st
+   * - ``exu_wsteer``
+     - write stages (shift/branch entries for edges 5 to 7, MAC entries for
+       edges 7 to 9), load register, two load queues of 16, cancellation of
+       older writes, last-write registers, the two write ports
+     - ``u_wsteer``
+   * - ``exu_regfile``
+     - ten macro wrappers, even/odd read select for each read port, write
+       fan-out to the five copies of each bank
+     - ``u_regfile``
+   * - ``exu_rf_macro``
+     - one ``fakeregfile_64x64``, instance ``u_macro``
+     - ``u_regfile.u_ram_<port>_<bank>``, port s0, s1, m0, m1 or st, bank
+       even or odd
+   * - ``exu_sb_slot``
+     - shift/branch slot: operand registers, result select, branch
+       resolution and the ``br_`` port registers, block exponent
+     - ``u_sb_slot``
+   * - ``exu_adder``
+     - partitioned Han-Carlson prefix adder, 64 bits with 8-, 16-, 32- and
+       40-bit lanes in the shift/branch slot ("The Design and Optimization
+       of BSU in YHFT-DX", section 2.1), 40 bits in each accumulate lane
+     - ``u_sb_slot.u_adder``, and ``u_adder`` in each accumulate lane
+   * - ``exu_shifter``
+     - two-stage funnel shifter into a 40-bit field ("The Design and
+       Optimization of BSU in YHFT-DX", section 2.2, and "A high-frequency
+       low-power shifter for a 16-bit DSP", section 2.1)
+     - ``u_sb_slot.u_shifter``
+   * - ``exu_expdet``
+     - exponent detect and block-exponent compare ("A high-frequency
+       low-power shifter for a 16-bit DSP", sections 2.2 and 2.3)
+     - ``u_sb_slot.u_expdet``
+   * - ``exu_mac_slot``
+     - MAC slot with the parameter ``MULTIPLIERS``: operand registers,
+       pipeline registers, write-back select
+     - ``u_mac_slot``
+   * - ``exu_mul16``
+     - 16 x 16 Booth multiplier
+     - eight, ``u_mac_slot.g_multiplier[n].u_mul16`` (n = 0 to 7)
+   * - ``exu_acc_lane``
+     - one 40-bit accumulate lane with its two accumulators in flip-flops
+     - four, ``u_mac_slot.g_lane[n].u_lane`` (n = 0 to 3)
+   * - ``exu_round_sat``
+     - round half up and saturate one lane to 16 bits
+     - four, ``u_mac_slot.g_lane[n].u_round_sat``
+   * - ``exu_regport``
+     - ``cfg_clk`` port registers, handshake, synchronizers both ways,
+       control and status registers
+     - ``u_regport``
+   * - ``exu_sync``
+     - two-flop synchronizer
+     - ``u_regport.u_request_sync``, ``u_regport.u_ack_sync``
+   * - ``exu_reset_sync``
+     - two-flop reset synchronizer
+     - ``u_core_reset_sync``, ``u_cfg_reset_sync``, and
+       ``u_handshake_reset_sync``, which brings ``cfg_rst_n`` into
+       ``core_clk``
+   * - ``exu_clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_R``
+     - in the unit whose registers it gates
+
+Pipeline
+--------
+
+The table follows one bundle accepted at edge 0. A result that is visible in
+a cycle reaches every operand select in that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - cycle
+     - shift/branch slot
+     - MAC slot
+   * - 1
+     - op register, decode, write edges assigned, read addresses to the
+       macros (captured at edge 1)
+     - same
+   * - 2
+     - macro read data, even/odd select, operand select, operand registers
+       and store port registers loaded at edge 2
+     - same
+   * - 3
+     - adder, logic, compare, branch condition, shifter first stage.
+       Adder-class result visible. ``st_`` driven. ``br_`` registers loaded
+       at edge 3
+     - Booth recode, partial products, first compression
+   * - 4
+     - shifter second stage, exponent detect, block exponent updated at
+       edge 4. Shifter-class result visible. ``br_`` driven
+     - both products of each lane compressed to carry-save
+   * - 5
+     - write stage, write at edge 5, 6 or 7
+     - accumulate, written back into the accumulator at edge 5
+   * - 6
+     - write stage (held)
+     - round and saturate. Write-back result visible
+   * - 7
+     - write stage (held), last write edge 7
+     - write stage, write at edge 7, 8 or 9
+   * - 8, 9
+     -
+     - write stage (held), last write edge 9
+
+The write windows are edges 5 to 7 for the shift/branch slot and 7 to 9 for
+the MAC slot, within the limits of 7 and 9 cycles from acceptance. No
+register interlock exists, and an accepted bundle never waits, so every
+figure in the table is fixed from the edge of acceptance.
+
+The adder loop (operand register, operand inversion, adder, result select,
+operand select, operand register) and the accumulate loop (accumulator, lane
+select, 3:2 compression with the product, 40-bit adder, accumulator) get no
+pipeline stage, because the compiler schedules dependent operations back to
+back. Accumulator saturation is not in the loop. Eight guard bits cover it,
+and overflow sets the sticky flag.
+
+Only ``MULTIPLIERS`` = 8 is built, and any other value stops elaboration. A
+build with 4 would run the two complex multiplies of an operation one cycle
+apart inside the MAC slot, with its write window at edges 8 to 9, and would
+halve the MAC rate. Because the registered stall could then not keep one
+shift/branch operation per cycle, such a build requires the compiler to place
+a bundle without a MAC operation between two bundles with MAC operations,
+and the intake asserts this rule.
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge and runs to a trunk at the centre of the
+core, from which a balanced tree reaches every register. The macros are
+clocked about 50 ps ahead of the registers' mean arrival at SS (about 30 ps
+at FF). This lets their read data leave earlier, and it leaves each macro
+input at most one buffer short of the macro's 50 ps hold.
+
+``cfg_clk`` has its own small tree on the west edge, next to the register
+port. The two trees are asynchronous, and only the register port's
+synchronizers and qualified data cross between them.
+
+Clock gates are instances of ``exu_clock_gate``. They gate the operand and
+pipeline registers of an idle slot, the accumulators of an idle lane and the
+load-queue entries, and their test enable is ``scan_en``, so every register
+is clocked during scan shift. No clock gate drives a port register
+(``op0_``, ``op1_``, ``ld_``, ``st_``, ``br_``, ``cfg_`` and the chain
+ends). Those registers use an enable on the D side, because gated branches
+are balanced only coarsely, and registers on port paths must stay within
+5% of the period or 30 ps of the mean clock arrival at every corner.
+
+Floorplan
+---------
+
+The core is a rectangle near 2:1, sized at 50% starting utilization, about
+185 x 92 um (see "Derived sizes and margins"). The data flows from the north
+edge, where the decoded ops and loads arrive, down through the slots to the
+register file on the south edge.
+
+The ten macros (8.36 x 28 um, with their pins on M4 along one 28 um edge)
+stand on the south edge in five face-to-face pairs. Each pair holds one read
+port's even and odd copies, and its western macro is mirrored so that both
+rows of pins face a shared channel of about 10 um. From west to east the
+pairs are s0, s1, st, m0 and m1. The channel holds the even/odd read select
+and the write-data buffers, and carries the macro wires north on M3, M5 and
+M7. Soft blockages keep the placer from packing the mouths of the channels.
+The rows in a channel are only 10 um long, which is too short for the tap
+insertion to fill on its own, so the floorplan places their tap cells
+explicitly (every cell must lie within 30 um of a tap).
+
+Above the macros, the shift/branch slot sits in the west half over the s0
+and s1 pairs, and the MAC slot in the east half over the m0 and m1 pairs.
+The intake, the bypass control and the write steering sit in the centre
+above the st pair. The round/saturate logic sits between the accumulators
+and the write steering, just above the macro row. Spare cells and a lower
+placement density around it leave room for the rounding change, which may
+add or move at most 1% of the instances.
+
+=====  ==============================================================  =====
+edge   pins, in order                                                  layer
+=====  ==============================================================  =====
+north  ``br_``, ``op0_``, ``op_stall``, ``st_``, ``ld_``, ``op1_``,    M5
+       from west to east, each over the logic that uses it
+west   ``cfg_``, the clocks, the resets and ``scan_``, from south to   M4
+       north
+=====  ==============================================================  =====
+
+Signals are routed on M1 to M7. The power grid has rails on M1 and M2 along
+the rows, a lower mesh of M5 and M6 straps that reaches the macros' M4
+supply stripes, bridge straps on M7, and an upper mesh of M8 and M9 straps.
+The supply pins are the M9 straps.
+
+Derived sizes and margins
+-------------------------
+
+The clock period is 1017 ps. Figures marked as estimates rest on the trial
+cell area or on the macro's typical-only timing view, and they are replaced
+by the reports of synthesis and layout when these exist.
+
+Loop and path budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+At SS the budgets include 30 ps of setup uncertainty and a 5% derate on
+cells and nets. The macro has a typical view only, so its delay carries a
+10% derate. All three budgets are estimates until synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item (ps)
+     - adder loop
+     - accumulate loop
+     - macro read
+   * - clock-to-Q of a scan flip-flop, or macro read (218 x 1.1)
+     - 76
+     - 76
+     - 240
+   * - operand inversion, or lane select
+     - 25
+     - 35
+     -
+   * - 64-bit adder, or 3:2 compression and 40-bit adder
+     - 350
+     - 60 + 330
+     -
+   * - result select, or even/odd select
+     - 45
+     -
+     - 30
+   * - wire (for the adder loop, to the MAC operand select)
+     - 85
+     -
+     - 40
+   * - operand select (final mux)
+     - 90
+     -
+     - 60
+   * - setup
+     - 31
+     - 31
+     - 30
+   * - uncertainty
+     - 30
+     - 30
+     - 30
+   * - derate
+     - 40
+     - 30
+     - (in the macro figure)
+   * - sum of the items
+     - 772
+     - 592
+     - 430
+   * - budget
+     - 820
+     - 660
+     - 430
+   * - left of the period
+     - 197
+     - 357
+     - 587
+
+The adder loop is budgeted at 820 ps, 48 ps above the sum of its items, and
+the accumulate loop at 660 ps, 68 ps above its items. The difference is held
+as margin. The adder loop is the critical loop of the block. The macro read
+gains a further 50 ps or so from the early macro clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port delays are counted from the mean clock arrival at the registers, so
+the insertion delay of the tree does not count against them. What is left
+inside the block is the period less the external delay and the 30 ps
+uncertainty.
+
+=========================  ======  =============  ================
+ports                      kind    external (ps)  left inside (ps)
+=========================  ======  =============  ================
+``op0_``, ``op1_``         input   410            577
+``ld_``                    input   510            477
+``op_stall``, ``st_``      output  460            527
+``br_``                    output  560            427
+=========================  ======  =============  ================
+
+Every port therefore has at least 420 ps inside the block. The tightest,
+``br_``, leaves 427 - 76 = 351 ps for the wire from its register to the pin.
+A stall computed from the presented bundle would have had
+1017 - 410 - 460 - 30 = 117 ps, which is why ``op_stall`` comes from a
+register.
+
+Write reservation and load queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bundle accepted at edge a writes by edge a+9 at the latest. The stall for
+edge k is computed in the cycle that ends at edge k-1 and must place the
+writes of a bundle accepted at edge k, up to edge k+9. The intake therefore
+keeps the reservation of each port for the next ten edges.
+
+The load queue depth is derived under "Load queue depth". A queue at the
+threshold of 6 loads at edge c can receive one load at each of the edges
+c+1 to c+10 while pipeline writes hold its port, so it never holds more than
+6 + 10 = 16 loads.
+
+North-edge pins
+~~~~~~~~~~~~~~~
+
+=====================================================  =====
+group                                                  pins
+=====================================================  =====
+``br_valid``, ``br_taken``, ``br_target[31:0]``        34
+``op0_valid``, ``op0_data[95:0]``                      97
+``op_stall``                                           1
+``st_valid``, ``st_data[63:0]``                        65
+``ld_valid``, ``ld_tag[6:0]``, ``ld_data[63:0]``       72
+``op1_valid``, ``op1_data[95:0]``                      97
+total                                                  366
+=====================================================  =====
+
+M5 has a pitch of 48 nm, so a 185 um edge offers 185 / 0.048 = 3,854
+tracks. The 366 pins use 9.5% of them, one pin for every 10 tracks on
+average. Even at a pitch of two tracks (0.096 um) they span only 35 um, so
+each group can sit over the logic that uses it.
+
+Area
+~~~~
+
+The area is an estimate until synthesis gives the real cell area. The cells
+are estimated at about 6,000 um2 (about 50,000 cells). The ten
+macros take 10 x 8.36 x 28 = 2,341 um2. Utilization counts the macros with
+the cells, so at 50% the core needs
+
+  (6,000 + 2,341) / 0.50 = 16,682 um2,
+
+which at 2:1 is 182.7 x 91.3 um. Rounded up to 185 x 92 um (17,020 um2), the
+utilization is 8,341 / 17,020 = 49.0%, and the cells fill 6,000 / 14,679 =
+40.9% of the area outside the macros. The macro row takes
+5 x (2 x 8.36 + 10) = 133.6 um of the 185 um edge and 28 um of the 92 um
+height, which leaves 51 um of the row for the gaps between the pairs and at
+its ends.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drop is an estimate until the sign-off power and IR analysis run on the
+routed block. The analysis works at the typical corner, so the
+specification's 3% is 21 mV of the 0.7 V supply on each rail. The block is
+one flat level and holds the whole 3%.
+
+Each macro is taken at 2.5 mW, which is 10 x 2.5 = 25 mW for the ten. The
+logic is estimated at about 20 mW: about 5,000 scan flip-flops at about 1 fJ
+of clock energy per cycle in the typical library (5 mW at 983 MHz), about
+as much again in the clock tree, and 45,000 gates switching at 20% activity
+at about 1 fJ per transition (9 mW). The block then draws 45 mW, or 64 mA.
+The macro row is the worst area, with 3.57 mA on each 234 um2 macro
+(15.3 uA/um2) against 28.6 mA on the 14,679 um2 of logic (1.95 uA/um2).
+
+The estimate comes from a resistive model of the VDD net (the VSS net is its
+mirror) with this grid: M1 and M2 rails 0.018 um wide on every row, M5
+straps 0.12 um wide every 5.4 um with one more between each pair over the
+macro row, M6 straps 0.288 um wide every 5.4 um, M7 bridge straps 0.544 um
+wide every 10.8 um, and M8 and M9 straps 1.6 um wide every 21.6 um, the M9
+straps being the supply pins. Layer and via resistances are the platform's
+RC values scaled to the strap widths (M8 and M9, for which the platform gives
+none, at 8.4 and 8.9 ohm/um for a minimum-width wire), and each macro stripe
+meets each M5 strap through one V4 cut. The worst point is inside a macro of the row:
+
+=================================================  =========
+part of the path                                   drop (mV)
+=================================================  =========
+M9 pins through M8 and V7                          2.0
+M7 bridge down to the macro row                    3.7
+V6 and M6                                          0.8
+V5 and M5 over the macro                           0.8
+V4 and the macro's M4 stripe                       1.1
+total                                              8.5
+=================================================  =========
+
+The estimate is 8.5 mV, or 1.2% of the supply, against the 3% limit, and
+away from the macro row the drop is about 4 mV. With M7 bridges every
+21.6 um and M5 straps every 5.4 um over the macros, the same model gives
+about 19 mV (2.8%), too close to the limit, so the grid is planned with the
+denser straps over the macro row and a drop of no more than about 1.4%. The
+M7 bridges take about an eighth of the M7 tracks.

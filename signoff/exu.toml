@@ -1,0 +1,19 @@
+include = "signoff/exu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/exu.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
