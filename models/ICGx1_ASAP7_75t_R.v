@@ -1,0 +1,20 @@
+// Behavioural model of the ASAP7 clock gate ICGx1_ASAP7_75t_R
+
+module ICGx1_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+
+  output GCLK;
+  input  CLK;
+  input  ENA;
+  input  SE;
+
+  reg enable_latched;
+
+  // Pass the enable while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
