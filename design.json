@@ -29,12 +29,14 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "exu_tb",
-    "files": ["models/fakeregfile_64x64.v", "tb/exu_model.sv", "tb/exu_tb.sv"],
+    "files": ["models/fakeregfile_64x64.v", "models/ICGx1_ASAP7_75t_R.v", "tb/exu_model.sv", "tb/exu_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=bypass",
+                 "+test=order", "+test=ports", "+test=core_reset", "+test=regport", "+test=cfg_reset",
+                 "+test=datapath"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/exu_model.sv",

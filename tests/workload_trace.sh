@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Port trace of the sustained workload
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${1:?usage: tests/workload_trace.sh WORKDIR}
+cd "$root"
+mkdir -p "$work"
+
+# Take the sources, bench and core period from the design description
+mapfile -t files < <(python3 -c '
+import json
+design = json.load(open("design.json"))
+print("\n".join(design["files"] + design["bench"]["files"]))')
+period=$(python3 -c '
+import json
+print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+timescale=$(python3 -c '
+import json
+print(json.load(open("design.json"))["bench"].get("timescale") or "1ns/1ps")')
+
+# Build
+echo "workload_trace: building the testbench (${#files[@]} files) in $work"
+if ! verilator --binary --timing -Wno-fatal --timescale "$timescale" --top-module exu_tb \
+    -Mdir "$work/obj" -j "$(nproc)" "${files[@]}" > "$work/build.log" 2>&1; then
+  grep '%Error' "$work/build.log" | head -20
+  echo "workload_trace: build failed, see $work/build.log"
+  exit 1
+fi
+
+# Run the workload with the trace on
+echo "workload_trace: running +test=workload +trace +period_ns=$period"
+"$work/obj/Vexu_tb" +test=workload +trace +period_ns="$period" > "$work/run.log" 2>&1 || true
+if [ "$(grep -v '^- ' "$work/run.log" | grep -v '^$' | tail -1)" != "BENCH PASS" ]; then
+  grep -E '^ERROR|^BENCH' "$work/run.log" | head -20
+  echo "workload_trace: the workload run did not pass, see $work/run.log"
+  exit 1
+fi
+grep '^TRACE ' "$work/run.log" > "$work/trace.txt"
+echo "workload_trace: $(wc -l < "$work/trace.txt") trace lines over $(grep '^FIGURE cycles' "$work/run.log" | cut -d' ' -f3) cycles"
