@@ -1,0 +1,117 @@
+# Alamosa-EXU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+TOP = exu
+BUILD = build
+RTL := $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] files]]' | tclsh)
+FUNC_SDC = constraints/exu_func.sdc
+SHIFT_SDC = constraints/exu_shift.sdc
+SIGNOFF_CONFIG = signoff/exu.toml
+SYNTH_NETLIST = $(BUILD)/synth/exu.v
+SLVT_LIMIT_PCT = 28
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+include tools/tools.mk
+include flow/flow.mk
+
+# Results of the flow that the checks read
+PLACED_DEF ?= $(BUILD)/flow/placed.def
+PLACED_NETLIST ?= $(BUILD)/flow/placed.v
+
+# Checks that CI runs, in order, and the steps that each needs
+CHECK_STEPS = tools synth bench place equiv-place early floorplan-check
+CHECK_NEEDS_synth = tools
+CHECK_NEEDS_place = synth
+CHECK_NEEDS_equiv-place = place
+CHECK_NEEDS_early = place
+CHECK_NEEDS_floorplan-check = place
+BENCH_CHECKS = lock,design,bench
+
+.PHONY: all synth cell-mix equiv equiv-synth equiv-place bench early early-synth check signoff FORCE
+
+all: synth equiv layout
+
+# Refresh the digest $@ of the files $(1) and the words $(2), touching it only when either changes
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Synthesis
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call digest,$(RTL) $(FUNC_SDC) $(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_LEAK_PRICE))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
+	$(call synthesize,$(RTL),$(FUNC_SDC),$(@D))
+	@tclsh scripts/cell_mix.tcl $@ $(SLVT_LIMIT_PCT) | tee $(@D)/cell_mix.txt
+
+synth: $(SYNTH_NETLIST)
+
+cell-mix: $(SYNTH_NETLIST)
+	@tclsh scripts/cell_mix.tcl $< $(SLVT_LIMIT_PCT)
+
+# Equivalence of the synthesized netlist against the RTL, and of the placed one against the
+# synthesized one: the flow restructures too much for the synthesis stages to guide a direct proof
+$(BUILD)/equiv/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call digest,$(RTL) $(SYNTH_NETLIST) $(EQUIV_INPUTS),$(EQUIV_VERSION))
+
+$(BUILD)/equiv/synth/passed: $(BUILD)/equiv/synth/inputs.sha256
+	@rm -f $@
+	$(call prove_against_rtl,$(SYNTH_NETLIST),$(RTL),$(@D),$(BUILD)/synth/stages)
+	@touch $@
+
+$(BUILD)/equiv/place/inputs.sha256: $(BUILD)/equiv/synth/passed $(PLACED_NETLIST) FORCE
+	$(call digest,$(SYNTH_NETLIST) $(PLACED_NETLIST) $(EQUIV_INPUTS),$(EQUIV_VERSION))
+
+$(BUILD)/equiv/place/passed: $(BUILD)/equiv/place/inputs.sha256
+	@rm -f $@
+	$(call prove_against_netlist,$(PLACED_NETLIST),$(SYNTH_NETLIST),$(@D))
+	@touch $@
+
+equiv-synth: $(BUILD)/equiv/synth/passed
+
+equiv-place: $(BUILD)/equiv/place/passed
+
+equiv: equiv-synth equiv-place
+
+# Testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+
+# Constraints and taps on the placed layout, and on the synthesized netlist
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+
+# Run every CI step, go on past a failure, and skip a step whose prerequisite failed
+check_plan = $(foreach step,$(CHECK_STEPS),$(step):$(CHECK_NEEDS_$(step)))
+
+check:
+	@passed=0; failed=0; broken=" "; begin=$$(date +%s); \
+	for entry in $(check_plan); do \
+		step=$${entry%%:*}; need=$${entry#*:}; start=$$(date +%s); \
+		if [ -n "$$need" ] && [ -z "$${broken##* $$need *}" ]; then \
+			echo "== $$step: FAILED, not run because $$need failed"; \
+			failed=$$((failed + 1)); broken="$$broken$$step "; continue; \
+		fi; \
+		echo "== $$step: started"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "== $$step: passed in $$(( $$(date +%s) - start )) s"; passed=$$((passed + 1)); \
+		else \
+			echo "== $$step: FAILED in $$(( $$(date +%s) - start )) s"; failed=$$((failed + 1)); broken="$$broken$$step "; \
+		fi; \
+	done; \
+	echo "== checks took $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off from the committed files
+signoff: all
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+
+FORCE:

@@ -1,0 +1,247 @@
+# Netlist queries for scan and checks
+
+proc master_matches {inst patterns} {
+  return [name_matches [[$inst getMaster] getName] $patterns]
+}
+
+proc name_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_port {object} {
+  return [string match *_dbBTerm $object]
+}
+
+proc is_flop {inst} {
+  return [master_matches $inst $::flop_masters]
+}
+
+proc is_clock_gate {inst} {
+  return [master_matches $inst $::clock_gate_masters]
+}
+
+# A buffer or inverter: one signal input, one signal output, no state
+proc is_repeater {inst} {
+  if {[is_flop $inst] || [is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {incr outputs}
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc repeater_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Follow a net back through buffers and inverters to its driver
+proc trace_back {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_port $driver] ||
+        ![is_repeater [$driver getInst]]} {
+      return $driver
+    }
+    set net [[repeater_input [$driver getInst]] getNet]
+  }
+  return ""
+}
+
+# Follow a net forward through buffers and inverters to its loads
+proc trace_forward {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# The clock port behind a clock pin, and whether a clock gate lies between
+proc clock_source {iterm} {
+  set gated 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    if {[is_port $driver]} {
+      return [list [$driver getName] $gated]
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[repeater_input $inst] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $gated]
+}
+
+# A synchronizer's first stage is named so, or samples another clock's flop
+# or an asynchronous input
+proc is_first_stage {inst source domain} {
+  if {[name_matches [$inst getName] $::first_stage_names]} {
+    return 1
+  }
+  if {$source eq ""} {
+    return 0
+  }
+  if {[is_port $source]} {
+    return [expr {[$source getName] in $::asynchronous_inputs}]
+  }
+  set driver [$source getInst]
+  return [expr {[is_flop $driver] &&
+    [dict get $domain [$driver getName]] ne [dict get $domain [$inst getName]]}]
+}
+
+# Ports of an edge, group by group, each group in port order with bits
+# ascending. A name given in full wins over a wildcard of another group.
+proc edge_pin_order {groups} {
+  set block [ord::get_db_block]
+  set exact [lsearch -all -inline -not [concat {*}$groups] {*[*?]*}]
+  set names {}
+  foreach group $groups {
+    set members {}
+    set bases {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      foreach pattern $group {
+        if {[string match $pattern $name] && ($pattern eq $name || $name ni $exact)} {
+          regexp {^([^\[]*)(?:\[(\d+)\])?$} $name -> base bit
+          if {![dict exists $bases $base]} {
+            dict set bases $base [dict size $bases]
+          }
+          lappend members [list [dict get $bases $base] [expr {$bit eq "" ? -1 : $bit}] $name]
+        }
+      }
+    }
+    if {[llength $members] == 0} {
+      fail "no port matches $group"
+    }
+    foreach member [lsort -index 0 -integer [lsort -index 1 -integer $members]] {
+      lappend names [lindex $member 2]
+    }
+  }
+  return $names
+}
+
+# Ports that a net reaches through buffers and inverters
+proc trace_forward_ports {net} {
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $ports
+}
+
+# The first flops that a net reaches through logic, forward or back
+proc registers_after {net {limit 5000}} {
+  return [registers_across $net after $limit]
+}
+
+proc registers_before {net {limit 5000}} {
+  return [registers_across $net before $limit]
+}
+
+proc registers_across {net direction limit} {
+  set found [dict create]
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending] > 0 && [dict size $seen] < $limit} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "after" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_flop $inst]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      if {[[$inst getMaster] isBlock] || [is_clock_gate $inst] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach other [$inst getITerms] {
+        if {$direction eq "after" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}

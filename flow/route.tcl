@@ -1,0 +1,28 @@
+# Routing of exu
+
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+open_stage 6_cts
+set_propagated_clock [all_clocks]
+
+# Route globally and repair on the routes' parasitics
+global_route -congestion_report_file $report_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement
+global_connect
+global_route -congestion_report_file $report_dir/route_congestion.rpt
+
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# Check and report
+check_macros
+check_supplies
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+save_stage 7_route
