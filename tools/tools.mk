@@ -10,6 +10,10 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -1)
 # Place and route: OpenROAD's command line, so that the flow's scripts run unchanged
 PNR = laypnr
 PNR_FLAGS = -no_init -no_splash -exit -threads 4
+# Bound the tree's skew, because the tree builder otherwise spends skew on
+# timing and spreads the port registers' clock arrival far past 30 ps.
+PNR_CTS_OPTIONS = -max_skew 25
+
 PNR_VERSION := $(shell $(PNR) -version 2>&1 | head -1)
 
 # Simulation
