@@ -719,27 +719,28 @@ group                                                  pins
 total                                                  366
 =====================================================  =====
 
-M5 has a pitch of 48 nm, so a 185 um edge offers 185 / 0.048 = 3,854
-tracks. The 366 pins use 9.5% of them, one pin for every 10 tracks on
-average. Even at a pitch of two tracks (0.096 um) they span only 35 um, so
+M5 has a pitch of 48 nm, so the 169.9 um north edge of the die offers
+169.9 / 0.048 = 3,539 tracks. The 366 pins use 10.3% of them, one pin for
+every 10 tracks on average. Even at a pitch of two tracks (0.096 um) they span only 35 um, so
 each group can sit over the logic that uses it.
 
 Area
 ~~~~
 
-The area is an estimate until synthesis gives the real cell area. The cells
-are estimated at about 6,000 um2 (about 50,000 cells). The ten
-macros take 10 x 8.36 x 28 = 2,341 um2. Utilization counts the macros with
-the cells, so at 50% the core needs
+The plan estimated about 6,000 um2 of cells (about 50,000 cells). The
+first synthesis of the full RTL at MULTIPLIERS = 8 gives 28,993 cells and
+4,402 um2 of standard cells (run r02 in runs/), and the scan swap brings the
+cells to 4,543 um2. The eight multipliers therefore stay, and the measured
+count replaces the plan's estimate. The ten macros take 10 x 8.36 x 28 =
+2,341 um2. Utilization counts the macros with the cells, so at 50% the core
+needs
 
-  (6,000 + 2,341) / 0.50 = 16,682 um2,
+  (4,543 + 2,341) / 0.50 = 13,768 um2,
 
-which at 2:1 is 182.7 x 91.3 um. Rounded up to 185 x 92 um (17,020 um2), the
-utilization is 8,341 / 17,020 = 49.0%, and the cells fill 6,000 / 14,679 =
-40.9% of the area outside the macros. The macro row takes
-5 x (2 x 8.36 + 10) = 133.6 um of the 185 um edge and 28 um of the 92 um
-height, which leaves 51 um of the row for the gaps between the pairs and at
-its ends.
+which at 2:1 is 165.6 x 83.2 um, the core that the floorplan builds. The
+macro row takes 5 x (2 x 8.36 + 10) = 133.6 um of the 165.6 um edge and
+28 um of the 83.2 um height, which leaves about 5.5 um between neighbouring
+pairs.
 
 Static IR drop
 ~~~~~~~~~~~~~~
