@@ -29,6 +29,8 @@ CHECK_NEEDS_early = place
 CHECK_NEEDS_floorplan-check = place
 BENCH_CHECKS = lock,design,bench
 
+
+.PHONY: loops
 .PHONY: all synth cell-mix equiv equiv-synth equiv-place bench early early-synth check signoff FORCE
 
 all: synth equiv layout
@@ -76,6 +78,13 @@ equiv-synth: $(BUILD)/equiv/synth/passed
 equiv-place: $(BUILD)/equiv/place/passed
 
 equiv: equiv-synth equiv-place
+
+# Slack of the adder and accumulate loops on a layout stage
+LOOP_STAGE ?= 5_place
+
+loops: $(BUILD)/flow/$(LOOP_STAGE).odb
+	FLOW_LOOP_STAGE=$(LOOP_STAGE) $(PNR) $(PNR_FLAGS) -log $(BUILD)/flow/logs/loops_$(LOOP_STAGE).log flow/loop_report.tcl > /dev/null
+	@grep -E '^(loop|FAIL)' $(BUILD)/flow/logs/loops_$(LOOP_STAGE).log
 
 # Testbench on the RTL
 bench:
