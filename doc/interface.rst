@@ -141,8 +141,8 @@ less than one ``cfg_clk`` period. With both clocks at their specified
 frequencies and the core out of reset, ``cfg_ack`` therefore rises within
 four ``cfg_clk`` edges after the edge that first samples ``cfg_req`` high,
 and falls within four edges after the edge that first samples it low. There
-is no fixed count, and you must wait for ``cfg_ack``. ``cfg_rdata`` carries
-no defined value outside a read's acknowledge.
+is no fixed count, and you must wait for ``cfg_ack``. ``cfg_rdata`` is zero
+while ``cfg_ack`` is low and while a write is acknowledged.
 
 Register map
 ~~~~~~~~~~~~

@@ -311,7 +311,8 @@ Register port
 The register port is a four-phase request/acknowledge handshake on
 ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr``
 and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises. For a read,
-``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then drops
+``cfg_rdata`` is valid while ``cfg_ack`` is high. It is zero while
+``cfg_ack`` is low and while a write is acknowledged. The requester then drops
 ``cfg_req``, and must wait for ``cfg_ack`` to fall before the next request.
 The access itself is performed in the core clock domain, in the cycle in which
 the synchronized request is first seen.
