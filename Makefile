@@ -15,6 +15,7 @@ SLVT_LIMIT_PCT = 28
 .DELETE_ON_ERROR:
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # Results of the flow that the checks read
 PLACED_DEF ?= $(BUILD)/flow/placed.def
@@ -121,6 +122,9 @@ check:
 
 # Whole sign-off from the committed files
 signoff: all
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	test $$status -eq 0
 
 FORCE:

@@ -1,8 +1,4 @@
-# Kit cell models for every threshold flavour
-#
-# The kit ships Verilog models for its regular-threshold cells only, and the
-# flavours differ in timing alone. This writes each model once for every
-# flavour (_L, _R, _SL) into one run-time file, with each table primitive once.
+# Kit cell models for simulation
 
 lassign $argv output
 if {$output eq "" || ![info exists ::env(FLOW_HOME)]} {
@@ -16,24 +12,32 @@ if {[llength $sources] < 6 || ![file exists $model_dir/empty.v]} {
     exit 1
 }
 
-# Split the files into primitives and modules
+# Split the files into primitives and modules, line by line
 set primitives [dict create]
 set modules [dict create]
 foreach source $sources {
     set handle [open $source]
-    set text [read $handle]
-    close $handle
-    foreach {block kind name} [regexp -all -inline -line {^(primitive|module)\s+(\w+)[^\n]*\n(?:.*?\n)*?end\1\M} $text] {
-        if {$kind eq "primitive"} {
-            dict set primitives $name $block
-        } else {
-            dict set modules $name $block
+    set kind ""
+    while {[gets $handle line] >= 0} {
+        if {$kind eq "" && [regexp {^\s*(primitive|module)\s+(\w+)} $line -> kind name]} {
+            set block ""
+        }
+        if {$kind eq ""} {
+            continue
+        }
+        append block $line "\n"
+        if {[regexp "^\\s*end$kind\\M" $line]} {
+            dict set ${kind}s $name $block
+            set kind ""
         }
     }
+    close $handle
 }
 puts "kit cells: [dict size $modules] models and [dict size $primitives] primitives from [llength $sources] files"
 
-# Write every model for each flavour
+# Write each model once for every threshold flavour. The kit models only
+# its RVT cells, and the flavours differ in timing alone. Each table
+# primitive is written once, because every kit file repeats them.
 set handle [open $output.tmp w]
 puts $handle "`timescale 1ns/10ps"
 dict for {name block} $primitives {
@@ -46,7 +50,7 @@ dict for {name block} $modules {
     }
     foreach flavour {L R SL} {
         regsub "^module $name\\M" $block "module ${base}_ASAP7_75t_$flavour" copy
-        puts $handle "`celldefine\n$copy\n`endcelldefine"
+        puts $handle "`celldefine\n$copy`endcelldefine"
         incr written
     }
 }
