@@ -81,6 +81,7 @@ module exu_tb;
     bit [6:0]  tag;
     bit [63:0] data;
     bit        mark;
+    bit        anchor;
   } step_t;
 
   typedef struct {
@@ -88,12 +89,22 @@ module exu_tb;
     bit [63:0] data;
   } load_t;
 
+  // Load sent a fixed number of edges after the anchor bundle is accepted
+  typedef struct {
+    int        offset;
+    bit [6:0]  tag;
+    bit [63:0] data;
+  } timed_load_t;
+
   // Bench state
   exu_model   model;
   exu_rules   rules;
   exu_random  rng;
   step_t      prog[$];
   load_t      loads[$];
+  timed_load_t timed_loads[$];
+  int         recent_tags[$];
+  int         anchor_edge = -1;
   step_t      driven;
   bit         driven_from_prog;
   bit         driven_load;
@@ -139,9 +150,11 @@ module exu_tb;
   int         cfg_resets = 0;
   int         cfg_idle_since = 0;
   bit         cfg_busy = 1'b0;
+  bit         cfg_busy_write = 1'b0;
   int         csr_applied = 0;
   int         csr_reads_checked = 0;
   int         cfg_accessors = 0;
+  int         cfg_rdata_seen = 0;
 
   // Load-queue depths are known only while every load lands
   bit         queue_depth_valid = 1'b1;
@@ -427,6 +440,7 @@ module exu_tb;
       cfg_wdata = wdata;
       cfg_req = 1'b1;
       cfg_busy = 1'b1;
+      cfg_busy_write = write;
       c_req = cyc;
       waited = 0;
       forever begin
@@ -925,7 +939,247 @@ module exu_tb;
       wait_idle(4);
     endtask
 
+    // Write-back pushed to a later edge by busy bundles ahead of it, with a load to its rd offset
+    // edges after acceptance
+    task order_late_mac(int bank, int busy, bit sb_busy, int offset, output int mac_edge);
+      int r;
+      int a;
+      step_t s;
+      timed_load_t t;
+      r = 50 + bank;
+      for (int i = 0; i < busy; i++)
+        push(1'b1, sb_imm_op(SB_MOV, 0, 100 + 4 * i + bank, 0, 32'(rng.next())), 1'b1,
+             mac(MAC_ACCWB, 1'b0, 1'b1, 102 + 4 * i + bank, 0, 0));
+      s = '{default: '0};
+      s.v0 = sb_busy;
+      s.d0 = sb_imm_op(SB_MOV, 0, 108 + bank, 0, 32'(rng.next()));
+      s.v1 = 1'b1;
+      s.d1 = mac(MAC_CMUL, 1'b1, 1'b0, r, 82 + 2 * (offset % 3), 83 + 2 * (offset % 4));
+      s.anchor = 1'b1;
+      prog.push_back(s);
+      t.offset = offset;
+      t.tag = 7'(r);
+      t.data = rng.next();
+      timed_loads.push_back(t);
+      push_empty(3);
+      for (int d = 0; d < 10; d++)
+        push(1'b1, store_only(r), 1'b0, '0);
+
+      // Edge that the reservation rule gives the MAC write
+      wait (anchor_edge >= 0);
+      a = anchor_edge;
+      while (cyc < a + 3)
+        @(posedge core_clk);
+      mac_edge = -1;
+      for (int e = a + 9; e >= a + 7; e--)
+        if (model.reserved[bank][e % 32] == e && mac_edge < 0)
+          mac_edge = e - a;
+      wait_idle(8);
+      push(1'b1, store_only(r), 1'b0, '0);
+      wait_idle(2);
+    endtask
+
+    // Bundle a writes q at edge a+7 and r at a+8, behind two older write-backs. A load to q
+    // overtakes the write of q and a load to r the write-back of r. If edge a+7 passes to the
+    // load of r, the cancelled write-back at a+8 must not follow it.
+    task order_freed_edge(int bank, int q_offset, int r_offset);
+      int q;
+      int r;
+      step_t s;
+      timed_load_t t;
+      q = 52 + bank;
+      r = 54 + bank;
+      push(1'b0, '0, 1'b1, mac(MAC_ACCWB, 1'b0, 1'b1, 100 + bank, 0, 0));
+      push(1'b0, '0, 1'b1, mac(MAC_ACCWB, 1'b0, 1'b1, 102 + bank, 0, 0));
+      s = '{default: '0};
+      s.v0 = 1'b1;
+      s.d0 = sb_reg(SB_ADD, 3, q, 84, 85);
+      s.v1 = 1'b1;
+      s.d1 = mac(MAC_CMULC, 1'b1, 1'b0, r, 86, 87);
+      s.anchor = 1'b1;
+      prog.push_back(s);
+      t.offset = q_offset;
+      t.tag = 7'(q);
+      t.data = rng.next();
+      timed_loads.push_back(t);
+      t.offset = r_offset;
+      t.tag = 7'(r);
+      t.data = rng.next();
+      timed_loads.push_back(t);
+      push(1'b1, store_only(q), 1'b0, '0);
+      push(1'b1, store_only(q), 1'b0, '0);
+      push(1'b1, store_only(q), 1'b0, '0);
+      for (int d = 0; d < 8; d++)
+        push(1'b1, store_only(d % 2 ? q : r), 1'b0, '0);
+      wait_idle(8);
+      push(1'b1, store_only(q), 1'b0, '0);
+      push(1'b1, store_only(r), 1'b0, '0);
+      wait_idle(2);
+    endtask
+
+    // One load to x waits in the queue behind four pipeline writes while a write-back to x, or to
+    // the register next to x in the bank, becomes visible. Each case queues exactly one load, so
+    // a run of cases walks the load through every queue entry.
+    task order_queued_entry(int bank, int x, bit exact);
+      step_t s;
+      timed_load_t t;
+      push(1'b0, '0, 1'b1, mac(MAC_ACCWB, 1'b0, 1'b1, 96 + bank, 0, 0));
+      push(1'b0, '0, 1'b1, mac(MAC_ACCWB, 1'b0, 1'b1, 98 + bank, 0, 0));
+      s = '{default: '0};
+      s.v0 = 1'b1;
+      s.d0 = sb_imm_op(SB_MOV, 0, 100 + bank, 0, 32'(rng.next()));
+      s.v1 = 1'b1;
+      s.d1 = mac(MAC_CMUL, 1'b1, 1'b0, exact ? x : x ^ 2, 120 + 2 * rng.range(0, 3), 121 + 2 * rng.range(0, 3));
+      s.anchor = 1'b1;
+      prog.push_back(s);
+      t.offset = 4;
+      t.tag = 7'(x);
+      t.data = rng.next();
+      timed_loads.push_back(t);
+      push_empty(3);
+      wait_idle(6);
+      push(1'b1, store_only(x), 1'b0, '0);
+      push(1'b1, store_only(x ^ 2), 1'b0, '0);
+      wait_idle(2);
+    endtask
+
+    // Full-rate load stream into a port held by pipeline writes, so the queue runs deep.
+    // Each load to an even bank index is followed, distance loads later, by one to the odd
+    // index next to it (or to itself with same set), so every queue position meets a near match.
+    task order_deep_queue(int bank, int distance, bit phase, int lead, bit same, output int depth);
+      int blocks;
+      int index;
+      model.queue_max[bank] = 0;
+      for (int i = 0; i < 24; i++)
+        push(1'b1, sb_imm_op(SB_MOV, 0, 2 * (48 + i % 8) + bank, 0, 32'(rng.next())), 1'b1,
+             mac(MAC_ACCWB, 1'b0, 1'b1, 2 * (56 + i % 8) + bank, 0, 0));
+      repeat (lead)
+        @(posedge core_clk);
+      if (phase)
+        queue_load(2 * 46 + bank, rng.next());
+      blocks = 40 / (2 * distance);
+      for (int b = 0; b < blocks; b++)
+        for (int half = 0; half < 2; half++)
+          for (int i = 0; i < distance; i++) begin
+            index = 2 * (b * distance + i) + (half && !same ? 1 : 0);
+            queue_load(2 * index + bank, rng.next());
+          end
+      wait_idle(8);
+      depth = model.queue_max[bank];
+      push_stores(bank, 127, 2);
+      wait_idle(4);
+    endtask
+
+    // Bundles built as they are accepted, writing registers that the load stream is about to
+    // fill, so pipeline results and loads to one register meet at every queue depth reached
+    bit gen_chase = 1'b0;
+    bit chase_recent = 1'b0;
+    int chase_bank = 0;
+    int chase_count = 0;
+
+    // Set through a function, because this Verilator drops a member store that is made
+    // ahead of a loop around a repeated wait and undone after it
+    function void set_chase(bit on, bit recent, int bank);
+      gen_chase = on;
+      chase_recent = recent;
+      chase_bank = bank;
+    endfunction
+
+    function int chase_target(int ahead, int bundle);
+      int r;
+      int flipped;
+      if (loads.size() <= ahead)
+        return -1;
+      r = int'(loads[ahead].tag);
+      if (rng.chance(25)) begin
+        flipped = r ^ (2 << rng.range(0, 4));
+        if (flipped < 96)
+          r = flipped;
+      end
+      if (!rules.can_write(r, bundle))
+        return -1;
+      return r;
+    endfunction
+
+    function step_t chase_step();
+      step_t s;
+      int j;
+      int rd;
+      s = '{default: '0};
+      j = rules.next_bundle();
+      if (chase_recent)
+        return recent_step(j);
+
+      // Adder result visible 3 edges on, against loads 0 to 3 edges on
+      rd = chase_target(rng.range(0, 3), j);
+      if (rd >= 0) begin
+        s.v0 = 1'b1;
+        s.d0 = sb_imm_op(SB_MOV, 0, rd, 0, 32'(rng.next()));
+      end
+
+      // Write-back visible 6 edges on, against loads 2 to 8 edges on
+      rd = chase_target(rng.range(2, 8), j);
+      if (rd >= 0) begin
+        s.v1 = 1'b1;
+        s.d1 = mac(MAC_CMUL, 1'b1, 1'b0, rd, 120 + 2 * rng.range(0, 3), 121 + 2 * rng.range(0, 3));
+      end
+      return s;
+    endfunction
+
+    // Shift/branch result to the latest load's register or to its neighbour in the bank, MAC
+    // write-back to a scratch register of the bank, so that the port stays busy and the load waits
+    function step_t recent_step(int j);
+      step_t s;
+      int rd;
+      s = '{default: '0};
+      if (recent_tags.size() > 0) begin
+        rd = recent_tags[0] ^ (rng.chance(50) ? 2 : 0);
+        if (rules.can_write(rd, j)) begin
+          s.v0 = 1'b1;
+          s.d0 = sb_imm_op(SB_MOV, 0, rd, 0, 32'(rng.next()));
+        end
+      end
+      rd = 2 * (48 + chase_count % 8) + chase_bank;
+      chase_count++;
+      if (rules.can_write(rd, j)) begin
+        s.v1 = 1'b1;
+        s.d1 = mac(MAC_CMUL, 1'b1, 1'b0, rd, 120 + 2 * rng.range(0, 3), 121 + 2 * rng.range(0, 3));
+      end
+      return s;
+    endfunction
+
+    // Loads to even bank indices at one load every gap edges, each met by a write to its
+    // register or its neighbour while it waits, so that every queue entry takes its turn
+    task order_recent_chase(int bank, int gap, int count);
+      set_chase(1'b1, 1'b1, bank);
+      for (int i = 0; i < count; i++) begin
+        queue_load(4 * (i % 16) + bank, rng.next());
+        repeat (gap)
+          @(posedge core_clk);
+      end
+      set_chase(1'b0, 1'b0, bank);
+      wait_idle(10);
+      push_stores(bank, 63, 2);
+      wait_idle(4);
+    endtask
+
+    task order_chase(int bank);
+      for (int i = 0; i < 96; i++)
+        queue_load(2 * (i % 48) + bank, rng.next());
+      set_chase(1'b1, 1'b0, bank);
+      while (loads.size() != 0)
+        @(posedge core_clk);
+      set_chase(1'b0, 1'b0, bank);
+      wait_idle(10);
+      push_stores(bank, 95, 2);
+      wait_idle(4);
+    endtask
+
     task test_order();
+      int depth;
+      int deepest[2];
+      int mac_edge;
+      bit late_seen;
       init_registers();
       exact_stall = 1'b0;
       for (int bank = 0; bank < 2; bank++) begin
@@ -946,6 +1200,76 @@ module exu_tb;
           $display("order: two loads %0d apart to one register, %s bank", gap, bank ? "odd" : "even");
           order_two_loads(bank, gap);
         end
+
+      // Write-back waiting for a later edge when a load to its register arrives
+      for (int bank = 0; bank < 2; bank++) begin
+        late_seen = 1'b0;
+        for (int busy = 0; busy <= 2; busy++)
+          for (int sb_busy = 0; sb_busy < 2; sb_busy++) begin
+            $display("order: load swept across a MAC write behind %0d busy bundles%s, %s bank", busy,
+                     sb_busy ? " and its own shift/branch write" : "", bank ? "odd" : "even");
+            for (int offset = 4; offset <= 10; offset++) begin
+              order_late_mac(bank, busy, sb_busy, offset, mac_edge);
+              if (offset == 4)
+                $display("order: the write-back goes out at edge %0d after acceptance", mac_edge);
+              if (mac_edge == 8)
+                late_seen = 1'b1;
+            end
+          end
+        if (!late_seen)
+          fail("no write-back was placed at edge 8 after acceptance, so the late-write case went untested");
+      end
+
+      // Two loads overtaking both writes of one bundle
+      for (int bank = 0; bank < 2; bank++) begin
+        $display("order: loads overtaking both writes of a bundle, %s bank", bank ? "odd" : "even");
+        for (int q_offset = 2; q_offset <= 5; q_offset++)
+          for (int r_offset = 6; r_offset <= 8; r_offset++)
+            order_freed_edge(bank, q_offset, r_offset);
+      end
+
+      // A load in each queue entry in turn, overtaken by a write to its register or passed by one
+      // to its neighbour
+      for (int bank = 0; bank < 2; bank++) begin
+        $display("order: one queued load per case through every entry of the %s queue", bank ? "odd" : "even");
+        for (int i = 0; i < 48; i++)
+          order_queued_entry(bank, 4 * (i % 12) + bank, (i / 16) % 2 == 1);
+      end
+
+      // Deep queues against loads to the same or a neighbouring register
+      exact_stall = 1'b1;
+      deepest = '{0, 0};
+      for (int bank = 0; bank < 2; bank++)
+        for (int distance = 1; distance <= 3; distance++) begin
+          $display("order: deep %s queue, neighbouring loads %0d apart", bank ? "odd" : "even", distance);
+          for (int phase = 0; phase < 2; phase++)
+            for (int lead = 4; lead < 8; lead++) begin
+              order_deep_queue(bank, distance, phase, lead, 1'b0, depth);
+              if (depth > deepest[bank])
+                deepest[bank] = depth;
+            end
+        end
+      exact_stall = 1'b0;
+      for (int bank = 0; bank < 2; bank++)
+        for (int distance = 1; distance <= 2; distance++) begin
+          $display("order: deep %s queue, loads %0d apart to one register", bank ? "odd" : "even", distance);
+          for (int lead = 4; lead < 6; lead++)
+            order_deep_queue(bank, distance, 1'b0, lead, 1'b1, depth);
+        end
+      $display("order: deepest load queues %0d even, %0d odd", deepest[0], deepest[1]);
+      if (deepest[0] < QUEUE_DEPTH - 1 || deepest[1] < QUEUE_DEPTH - 1)
+        fail("the deep-queue cases never filled a queue to 15 loads");
+
+      // Pipeline writes chasing a load stream
+      for (int bank = 0; bank < 2; bank++) begin
+        $display("order: pipeline writes chasing a load stream, %s bank", bank ? "odd" : "even");
+        for (int round = 0; round < 3; round++)
+          order_chase(bank);
+        $display("order: writes to the latest load's register and its neighbour, %s bank", bank ? "odd" : "even");
+        for (int round = 0; round < 6; round++)
+          for (int gap = 1; gap <= 3; gap++)
+            order_recent_chase(bank, gap, 16);
+      end
 
       // Both slots to one register: the MAC result stays
       $display("order: both slots of one bundle write one register");
@@ -1112,6 +1436,14 @@ module exu_tb;
       $display("regport: every address after reset");
       for (int a = 0; a < 256; a += 4)
         cfg_check(8'(a));
+
+      // Hold the port idle after a read of non-zero data
+      cfg_check(CSR_ID);
+      repeat (12)
+        @(posedge cfg_clk);
+      cfg_check(CSR_BLKEXP);
+      repeat (12)
+        @(posedge cfg_clk);
       for (int a = 1; a < 32; a += 3)
         cfg_check(8'(a));
 
@@ -1532,6 +1864,8 @@ module exu_tb;
     if (!stalled) begin
       if (prog.size() == 0 && gen_random)
         prog.push_back(tests.random_step());
+      if (prog.size() == 0 && tests.gen_chase)
+        prog.push_back(tests.chase_step());
       if (prog.size() > 0) begin
         s = prog[0];
         driven_from_prog = 1'b1;
@@ -1550,7 +1884,17 @@ module exu_tb;
 
     // Load return for the same edge
     driven_load = 1'b0;
-    if (driven_from_prog && s.ld) begin
+    if (timed_loads.size() > 0 && anchor_edge >= 0 && anchor_edge + timed_loads[0].offset == cyc + 1) begin
+      timed_load_t t;
+      t = timed_loads.pop_front();
+      if (driven_from_prog && s.ld)
+        fail("a timed load and a program load fall on one edge");
+      driven.tag = t.tag;
+      driven.data = t.data;
+      driven_load = 1'b1;
+      if (timed_loads.size() == 0)
+        anchor_edge = -1;
+    end else if (driven_from_prog && s.ld) begin
       driven_load = 1'b1;
     end else if (loads.size() > 0) begin
       load_t l;
@@ -1567,6 +1911,11 @@ module exu_tb;
       driven.data = rng.next();
       known[tag] = 1'b1;
       driven_load = 1'b1;
+    end
+    if (driven_load) begin
+      recent_tags.push_front(int'(driven.tag));
+      if (recent_tags.size() > 8)
+        void'(recent_tags.pop_back());
     end
     ld_valid = driven_load;
     ld_tag = driven_load ? driven.tag : 7'd0;
@@ -1668,6 +2017,8 @@ module exu_tb;
         sb_total++;
       if (driven_from_prog && prog.size() > 0)
         void'(prog.pop_front());
+      if (driven_from_prog && driven.anchor)
+        anchor_edge = k;
       if (driven_from_prog && driven.mark) begin
         mark_cycle.push_back(k);
         mark_mul.push_back(mul_total);
@@ -1701,6 +2052,16 @@ module exu_tb;
         fail($sformatf("cfg_ack %b cfg_rdata %08h while the register port is in reset", cfg_ack, cfg_rdata));
     end else if (!cfg_busy && ccyc > cfg_idle_since + 1 && ccyc > cfg_rise_edge + 2 && cfg_ack !== 1'b0) begin
       fail($sformatf("cfg_ack %b with no request", cfg_ack));
+    end
+
+    // Read data only while a read is acknowledged
+    if (ccyc >= cfg_fall_edge + 3) begin
+      if (cfg_ack !== 1'b1 && cfg_rdata !== 32'd0)
+        fail($sformatf("cfg_rdata %08h while cfg_ack is %b", cfg_rdata, cfg_ack));
+      else if (cfg_ack === 1'b1 && cfg_busy && cfg_busy_write && cfg_rdata !== 32'd0)
+        fail($sformatf("cfg_rdata %08h while a write is acknowledged", cfg_rdata));
+      else if (cfg_ack === 1'b1 && cfg_rdata !== 32'd0)
+        cfg_rdata_seen++;
     end
   end
 
@@ -1766,6 +2127,7 @@ module exu_tb;
              cyc, accepted_total, stall_total, model.loads_dropped);
     $display("exu_tb: %0d stores and %0d branches checked, %0d outputs not predictable, %0d register-port reads checked",
              stores_checked, branches_checked, model.unknown_outputs, csr_reads_checked);
+    $display("exu_tb: %0d cfg_clk edges with read data on the port", cfg_rdata_seen);
     if (queue_depth_valid)
       $display("exu_tb: deepest load queues %0d even, %0d odd", model.queue_max[0], model.queue_max[1]);
     if (errors == 0) begin
