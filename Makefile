@@ -28,7 +28,7 @@ CHECK_NEEDS_place = synth
 CHECK_NEEDS_equiv-place = place
 CHECK_NEEDS_early = place
 CHECK_NEEDS_floorplan-check = place
-BENCH_CHECKS = lock,design,bench
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 
 .PHONY: loops
@@ -89,7 +89,7 @@ loops: $(BUILD)/flow/$(LOOP_STAGE).odb
 
 # Testbench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) -j 4 --out $(BUILD)/signoff-bench
 
 # Constraints and taps on the placed layout, and on the synthesized netlist
 early: $(PLACED_DEF)
