@@ -300,20 +300,20 @@ is served normally, and so is a bundle at the first edge at which
 North-edge bit order
 --------------------
 
-The order of the pins on the north edge is the neighbours' order. It is
-fixed at RTL freeze and is **not yet frozen**. The groups run from west to
-east as listed, each over the logic that uses it. Within each bus bit 0 is at
-the west end unless the floorplan decides otherwise.
+The order of the pins on the north edge is the neighbours' order, and it is
+frozen with the RTL. The groups run from west to east as listed, each over
+the logic that uses it. Within each bus bit 0 is at the west end, and the
+single-bit signals of a group stand in the places that the table gives.
 
-========  =========  ================================================  ====  ==================
-position  group      signals                                           pins  order in the group
-========  =========  ================================================  ====  ==================
-1 (west)  ``br_``    ``br_valid``, ``br_taken``, ``br_target[31:0]``   34    not frozen
-2         ``op0_``   ``op0_valid``, ``op0_data[95:0]``                 97    not frozen
-3         op_stall   ``op_stall``                                      1     not frozen
-4         ``st_``    ``st_valid``, ``st_data[63:0]``                   65    not frozen
-5         ``ld_``    ``ld_valid``, ``ld_tag[6:0]``, ``ld_data[63:0]``  72    not frozen
-6 (east)  ``op1_``   ``op1_valid``, ``op1_data[95:0]``                 97    not frozen
-========  =========  ================================================  ====  ==================
+========  =========  ================================================  ====  ==============================================================
+position  group      signals                                           pins  order from west to east
+========  =========  ================================================  ====  ==============================================================
+1 (west)  ``br_``    ``br_valid``, ``br_taken``, ``br_target[31:0]``   34    ``br_taken``, ``br_target[0]`` to ``[31]``, ``br_valid``
+2         ``op0_``   ``op0_valid``, ``op0_data[95:0]``                 97    ``op0_data[0]`` to ``[95]``, ``op0_valid``
+3         op_stall   ``op_stall``                                      1     ``op_stall``
+4         ``st_``    ``st_valid``, ``st_data[63:0]``                   65    ``st_data[0]`` to ``[63]``, ``st_valid``
+5         ``ld_``    ``ld_valid``, ``ld_tag[6:0]``, ``ld_data[63:0]``  72    ``ld_data[0]`` to ``[63]``, ``ld_tag[0]`` to ``[6]``, ``ld_valid``
+6 (east)  ``op1_``   ``op1_valid``, ``op1_data[95:0]``                 97    ``op1_data[0]`` to ``[95]``, ``op1_valid``
+========  =========  ================================================  ====  ==============================================================
 
 The north edge holds 366 signal pins in all.
