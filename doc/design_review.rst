@@ -55,8 +55,11 @@ tests are runs of the testbench, chosen with ``+test=NAME``.
        but ``op_stall`` rises only one edge later, so the bundle handed over
        at edge 3 is lost.
      - high
-     - ``op_stall`` rises from the first stage of the reset synchronizer and
-       falls only after the intake has left reset.
+     - ``op_stall`` rises from a synchronized stage one edge before the
+       domain's reset takes effect, and falls only after the intake has left
+       reset. The core reset passes three flip-flops, and the stall is taken
+       from the second, because sign-off's crossings check rejected the first
+       stage feeding anything but the second.
      - ``+test=core_reset``
    * - R5
      - A core reset while the acknowledge is in the ``cfg_clk``

@@ -171,9 +171,10 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is
-synchronized by two flip-flops in its own domain, so the edge at which a
-reset takes effect, and the edge at which it ends, are known at the pins only
-to within one clock edge.
+synchronized in its own domain (``core_rst_n`` by three flip-flops,
+``cfg_rst_n`` by two), so the edge at which a reset takes effect, and the
+edge at which it ends, are known at the pins only to within one clock edge.
+The specification gives the edge counts.
 
 ``op_stall`` rises one edge before the core domain's reset takes effect and
 falls one edge after the domain has left reset, so no bundle is accepted at

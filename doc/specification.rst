@@ -344,14 +344,27 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous to the
-clocks. Each is synchronized by two flip-flops in its own domain and acts
-synchronously, because the scan flip-flops have no asynchronous reset.
+clocks. Each is synchronized in its own domain and acts synchronously,
+because the scan flip-flops have no asynchronous reset. ``cfg_rst_n`` passes
+two flip-flops in ``cfg_clk`` (and two in ``core_clk`` for the core side of
+the handshake). ``core_rst_n`` passes three flip-flops in ``core_clk``. The
+first two form the synchronizer, and the third gives the domain's reset one
+edge after the second, so that the stall can rise from a synchronized stage
+before the reset takes effect.
+
+Counting edges of ``core_clk`` from the first edge e1 that samples
+``core_rst_n`` low, the stall register is set at edge e1+2 from the second
+stage, so ``op_stall`` is high at edge e1+3 and later, and the domain's reset
+acts at edges e1+3 and later. Counting from the first edge r1 that
+samples it high again, the domain's reset acts for the last time at edge
+r1+2, ``op_stall`` is still high at edge r1+3, and the first bundle can be
+accepted at edge r1+4.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 * ``op_stall`` is high at every edge at which the intake is in reset. It is
-  set from the first synchronizer stage, one edge before the domain's reset
+  set from the second synchronizer stage, one edge before the domain's reset
   takes effect, and falls one edge after the domain leaves reset.
 * Load returns that arrive while the domain is in reset are dropped.
 * Pipeline state, the load queues, the reservations, the accumulators (to
@@ -459,7 +472,7 @@ synchronizers and instances of the units below.
      - two-flop synchronizer
      - ``u_regport.u_request_sync``, ``u_regport.u_ack_sync``
    * - ``exu_reset_sync``
-     - two-flop reset synchronizer
+     - reset synchronizer (two flip-flops, three for the core reset)
      - ``u_core_reset_sync``, ``u_cfg_reset_sync``, and
        ``u_handshake_reset_sync``, which brings ``cfg_rst_n`` into
        ``core_clk``

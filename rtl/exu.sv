@@ -43,7 +43,7 @@ module exu #(
   localparam int PORT_M1 = 3;
   localparam int PORT_ST = 4;
 
-  logic             core_first_n;
+  logic             core_early_n;
   logic             core_rst_n_sync;
   logic             cfg_rst_n_sync;
   logic             handshake_rst_n_sync;
@@ -107,33 +107,37 @@ module exu #(
   logic             wb_saturated;
 
   // Synchronize each reset in its own domain, and the register port's reset
-  // also into core_clk for the core side of the handshake
-  exu_reset_sync u_core_reset_sync (
-    .clk           (core_clk),
-    .reset_in_n    (core_rst_n),
-    .first_stage_n (core_first_n),
-    .rst_n_sync    (core_rst_n_sync)
+  // also into core_clk for the core side of the handshake. The core reset
+  // takes a third stage, so that the stall can rise from the synchronized
+  // second stage one edge before the domain enters reset.
+  exu_reset_sync #(
+    .STAGES (3)
+  ) u_core_reset_sync (
+    .clk        (core_clk),
+    .reset_in_n (core_rst_n),
+    .early_n    (core_early_n),
+    .rst_n_sync (core_rst_n_sync)
   );
 
   exu_reset_sync u_cfg_reset_sync (
-    .clk           (cfg_clk),
-    .reset_in_n    (cfg_rst_n),
-    .first_stage_n (),
-    .rst_n_sync    (cfg_rst_n_sync)
+    .clk        (cfg_clk),
+    .reset_in_n (cfg_rst_n),
+    .early_n    (),
+    .rst_n_sync (cfg_rst_n_sync)
   );
 
   exu_reset_sync u_handshake_reset_sync (
-    .clk           (core_clk),
-    .reset_in_n    (cfg_rst_n),
-    .first_stage_n (),
-    .rst_n_sync    (handshake_rst_n_sync)
+    .clk        (core_clk),
+    .reset_in_n (cfg_rst_n),
+    .early_n    (),
+    .rst_n_sync (handshake_rst_n_sync)
   );
 
   // Take bundles, decode them and place their writes
   exu_intake u_intake (
     .clk                 (core_clk),
     .rst_n               (core_rst_n_sync),
-    .reset_first_n       (core_first_n),
+    .reset_early_n       (core_early_n),
     .scan_en             (scan_en),
     .op0_data            (op0_data),
     .op0_valid           (op0_valid),

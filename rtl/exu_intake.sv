@@ -3,7 +3,7 @@
 module exu_intake (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            reset_first_n,
+  input  logic            reset_early_n,
   input  logic            scan_en,
 
   // Bundle ports
@@ -198,8 +198,8 @@ module exu_intake (
     end
   end
 
-  // Raise the stall from the first reset stage, a full bank or a long load queue
-  assign stall_next = !reset_first_n | (|bank_full) | load_backlog;
+  // Raise the stall from the early reset stage, a full bank or a long load queue
+  assign stall_next = !reset_early_n | (|bank_full) | load_backlog;
 
   // Keep a second copy of the stall for the logic inside, so that the port
   // flop drives only its pin
@@ -211,7 +211,7 @@ module exu_intake (
     end else begin
       op_stall <= stall_next;
       stall_q <= stall_next;
-      reset_stall_q <= !reset_first_n;
+      reset_stall_q <= !reset_early_n;
     end
   end
 

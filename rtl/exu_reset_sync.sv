@@ -1,18 +1,24 @@
 // Reset synchronizer
 
-module exu_reset_sync (
+module exu_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic reset_in_n,
-  output logic first_stage_n,
+  output logic early_n,
   output logic rst_n_sync
 );
 
-  // Both edges of the reset are taken through two plain flops, because the
-  // scan flops have no asynchronous reset. The first stage is brought out so
-  // that a port can be closed one edge before the domain enters reset.
+  logic [STAGES-1:0] stage_n;
+
+  // Both edges of the reset are taken through plain flops, because the scan
+  // flops have no asynchronous reset. The stage before the last is brought
+  // out so that a port can be closed one edge before the domain enters reset.
   always_ff @(posedge clk) begin
-    first_stage_n <= reset_in_n;
-    rst_n_sync <= first_stage_n;
+    stage_n <= {stage_n[STAGES-2:0], reset_in_n};
   end
+
+  assign early_n = stage_n[STAGES-2];
+  assign rst_n_sync = stage_n[STAGES-1];
 
 endmodule

@@ -667,7 +667,7 @@ package exu_model_pkg;
     // Core reset timing as driven on core_rst_n
     function void core_reset_fall(int first_edge);
       reset_fall = first_edge;
-      reset_effect = first_edge + 2;
+      reset_effect = first_edge + 3;
       reset_rise = 1 << 30;
     endfunction
 
@@ -677,12 +677,12 @@ package exu_model_pkg;
 
     // The intake is in reset at this edge
     function bit edge_in_reset(int k);
-      return k >= reset_fall + 2 && k <= reset_rise + 1;
+      return k >= reset_fall + 3 && k <= reset_rise + 2;
     endfunction
 
     // Edges next to a reset where the stall is not predicted
     function bit stall_exempt(int k);
-      return k >= reset_fall && k <= reset_rise + 3;
+      return k >= reset_fall + 1 && k <= reset_rise + 4;
     endfunction
 
     // Youngest value visible in cycle v; older entries are dropped when prune is set
@@ -1113,7 +1113,7 @@ package exu_model_pkg;
             add_high[c] = 1'b1;
           end
         end
-        if (k >= reset_rise + 2 && k <= reset_rise + 3)
+        if (k >= reset_rise + 3 && k <= reset_rise + 4)
           add_low[CNT_STALLS] = 1'b0;
       end
       for (int c = 0; c < 3; c++) begin

@@ -456,7 +456,7 @@ module exu_tb;
         end
         if (cfg_ack === 1'b1)
           break;
-        if (core_rst_n === 1'b1 && cfg_rst_n === 1'b1 && cyc > core_rise_edge + 8 && ccyc > cfg_rise_edge + 3)
+        if (core_rst_n === 1'b1 && cfg_rst_n === 1'b1 && cyc > core_rise_edge + 9 && ccyc > cfg_rise_edge + 3)
           waited++;
         if (waited > 12) begin
           fail($sformatf("no cfg_ack for the %s of %02h", write ? "write" : "read", addr));
@@ -1929,7 +1929,7 @@ module exu_tb;
     port_expect_t br;
     st = model.store_expect(k);
     br = model.branch_expect(k);
-    if (k < 4)
+    if (k < 5)
       return;
     if (st.valid) begin
       if (s_stv !== 1'b1)
@@ -1982,10 +1982,10 @@ module exu_tb;
     accepted = s_stall === 1'b0;
 
     // Intake must refuse every bundle while it is in reset
-    if (k >= 3 && k >= core_fall_edge + 2 && k <= core_rise_edge + 2 && s_stall !== 1'b1)
+    if (k >= 4 && k >= core_fall_edge + 3 && k <= core_rise_edge + 3 && s_stall !== 1'b1)
       fail($sformatf("op_stall is %b at an edge where the intake is in reset (core_rst_n low from before edge %0d)",
                      s_stall, core_fall_edge));
-    if (k == core_rise_edge + 3 && s_stall !== 1'b0)
+    if (k == core_rise_edge + 4 && s_stall !== 1'b0)
       fail($sformatf("op_stall is %b one edge after the intake left reset", s_stall));
     if (k > 4 && exact_stall && model.stall_known(k, predicted) && s_stall !== predicted)
       fail($sformatf("op_stall %b, the reservation rule gives %b (queues %0d/%0d)", s_stall, predicted,
@@ -2032,7 +2032,7 @@ module exu_tb;
     check_outputs(k, s_stv, s_std, s_brv, s_brt, s_brtg);
 
     // Port trace once reset has acted, one line whenever an output changes
-    if (trace_on && k >= 4) begin
+    if (trace_on && k >= 5) begin
       line = $sformatf("%b %b %h %b %b %h %b %h %h", s_stall, s_stv, s_std, s_brv, s_brt, s_brtg,
                        cfg_ack, cfg_rdata, scan_out);
       if (line != trace_last)
