@@ -43,6 +43,7 @@ proc read_libraries {} {
     # The macro has a typical view only, so both corners read it.
     read_liberty -corner $corner $macro_lib
   }
+  set_dont_use $dont_use_cells
 }
 
 proc read_physical_libraries {} {
@@ -119,6 +120,9 @@ proc open_stage {name {with_constraints 1}} {
   read_libraries
   read_db $result_dir/$name.odb
   set_wire_values
+
+  # Keep the port buffers through every repair
+  set_opt_config -keep_port_buffers 1
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_layers
   }
@@ -127,8 +131,23 @@ proc open_stage {name {with_constraints 1}} {
   }
 }
 
+# Stop on a net named like an instance, which a Verilog netlist cannot hold
+proc check_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    fail "[llength $clashes] net(s) named like an instance, such as [lindex $clashes 0]"
+  }
+}
+
 proc save_stage {name} {
   global result_dir
+  check_names
   write_db $result_dir/$name.odb
   write_def $result_dir/$name.def
   puts "saved $result_dir/$name.odb"

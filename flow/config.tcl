@@ -31,7 +31,13 @@ set cell_lib_patterns {
   asap7sc7p5t_SEQ_%sVT_%s_nldm_220123.lib
 }
 set corners {slow SS fast FF}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
+
+# Cells that no step may add or size to. LVT is the base, flops included,
+# and SLVT serves critical paths, so RVT is barred here and is left to
+# leakage recovery after routing. The bar is set again in every stage,
+# because the database does not keep it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* *_ASAP7_75t_R
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 set rc_file $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 
@@ -85,8 +91,12 @@ set spare_tie_cell TIELOx1_ASAP7_75t_R
 set rail_width 0.018
 set rail_pitch 0.54
 set lower_straps {M5 0.12 0.072 5.4 0.300 M6 0.288 0.096 5.4 0.513}
-set bridge_straps {M7 0.544 0.128 21.6 2.0}
-set upper_straps {M8 1.6 1.0 21.6 5.0 M9 1.6 1.0 21.6 5.0}
+set bridge_straps {M7 0.544 0.128 10.8 2.0}
+set macro_straps {M5 0.12 0.072 2.7 1.38}
+# M8 and M9 carry no signals, so their straps stand every 10.8 um. Sign-off
+# adds each macro's clock and pin energy from its Liberty to the 2.5 mW, and
+# with straps every 21.6 um the macro row dropped 2.96% of the supply.
+set upper_straps {M8 1.6 1.0 10.8 5.0 M9 1.6 1.0 10.8 5.0}
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
 set supply_pin_layer M9
@@ -101,22 +111,33 @@ set first_stage_names {*sync.first_stage*}
 set scan_chains_core 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port scan_en
-set scan_enable_tile 12.0
-set scan_enable_buffer BUFx4f_ASAP7_75t_R
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Placement
 set place_density 0.62
+set scan_enable_tile 8.0
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
+set tie_separation 0.5
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_options [setting_from_env FLOW_CTS_OPTIONS {}]
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_lead 50.0
+set macro_clock_levels 5
+set port_register_patterns {op0_* op1_* op_stall ld_* st_* br_* scan_in* scan_out*}
 set setup_margin 10
 set hold_margin 10
 
 # Routing and finish
+set slew_margin 10
+# Keep a few ps of hold in hand for the parent's flat timing, which read
+# hold inside blocks 4 to 6 ps worse than the blocks' own
+set route_hold_margin 5
 set route_end_iteration 64
+set slvt_limit_pct 28
 
 # Fill after routing takes no decap cells, whose M1 can break spacing to the wires.
 set fill_cells {}

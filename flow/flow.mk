@@ -19,31 +19,62 @@ define flow_stage
 	@echo "layout: $(1)"
 	@$(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(1).tcl > /dev/null \
 		|| { grep -E 'FAIL|ERROR|Error' $(FLOW_LOGS)/$(1).log | tail -20; exit 1; }
-	@grep -E '^(FAIL|worst|tns|Design area|rounding|chain|synchronizer|cells|[0-9]+ (macros|flops|pins|spare))' $(FLOW_LOGS)/$(1).log || true
+	@grep -E '^(FAIL|PASS|worst|tns|Design area|rounding|chain|synchronizer|cells|clock|electrical|[0-9]+ (macros|flops|pins|spare|tie|macro))' $(FLOW_LOGS)/$(1).log || true
 endef
 
-$(FLOW_OUT)/1_setup.odb: $(FLOW_DIR)/setup.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC)
+# Each stage is redone when the content of its inputs changes: the database
+# of the stage before, its script, the shared scripts, the constraints and
+# the tool's version and options. The stamps hold the digests.
+FLOW_STAMPS = $(FLOW_OUT)/stamps
+FLOW_WORDS = $(PNR_VERSION) $(PNR_FLAGS) $(PNR_CTS_OPTIONS)
+FLOW_SHARED = $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(FLOW_STAMPS)/setup.sha256: $(SYNTH_NETLIST) FORCE
+	$(call digest,$(FLOW_DIR)/setup.tcl $(FLOW_SHARED) $(SYNTH_NETLIST),$(FLOW_WORDS) $(SYNTH_NETLIST))
+
+$(FLOW_STAMPS)/floorplan.sha256: $(FLOW_OUT)/1_setup.odb FORCE
+	$(call digest,$(FLOW_DIR)/floorplan.tcl $(FLOW_SHARED) $(FLOW_OUT)/1_setup.odb,$(FLOW_WORDS))
+
+$(FLOW_STAMPS)/pdn.sha256: $(FLOW_OUT)/2_floorplan.odb FORCE
+	$(call digest,$(FLOW_DIR)/pdn.tcl $(FLOW_SHARED) $(FLOW_OUT)/2_floorplan.odb,$(FLOW_WORDS))
+
+$(FLOW_STAMPS)/scan.sha256: $(FLOW_OUT)/3_pdn.odb FORCE
+	$(call digest,$(FLOW_DIR)/scan.tcl $(FLOW_SHARED) $(FLOW_OUT)/3_pdn.odb,$(FLOW_WORDS))
+
+$(FLOW_STAMPS)/place.sha256: $(FLOW_OUT)/4_scan.odb FORCE
+	$(call digest,$(FLOW_DIR)/place.tcl $(FLOW_SHARED) $(FLOW_OUT)/4_scan.odb,$(FLOW_WORDS))
+
+$(FLOW_STAMPS)/cts.sha256: $(FLOW_OUT)/5_place.odb FORCE
+	$(call digest,$(FLOW_DIR)/cts.tcl $(FLOW_SHARED) $(FLOW_OUT)/5_place.odb,$(FLOW_WORDS))
+
+$(FLOW_STAMPS)/route.sha256: $(FLOW_OUT)/6_cts.odb FORCE
+	$(call digest,$(FLOW_DIR)/route.tcl $(FLOW_SHARED) $(FLOW_OUT)/6_cts.odb,$(FLOW_WORDS))
+
+$(FLOW_STAMPS)/finish.sha256: $(FLOW_OUT)/7_route.odb FORCE
+	$(call digest,$(FLOW_DIR)/finish.tcl $(FLOW_SHARED) $(FLOW_OUT)/7_route.odb,$(FLOW_WORDS))
+
+$(FLOW_OUT)/1_setup.odb: $(FLOW_STAMPS)/setup.sha256
 	$(call flow_stage,setup)
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_OUT)/1_setup.odb
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
 	$(call flow_stage,floorplan)
 
-$(FLOW_OUT)/3_pdn.odb: $(FLOW_DIR)/pdn.tcl $(FLOW_OUT)/2_floorplan.odb
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sha256
 	$(call flow_stage,pdn)
 
-$(FLOW_OUT)/4_scan.odb: $(FLOW_DIR)/scan.tcl $(FLOW_OUT)/3_pdn.odb
+$(FLOW_OUT)/4_scan.odb: $(FLOW_STAMPS)/scan.sha256
 	$(call flow_stage,scan)
 
-$(FLOW_OUT)/5_place.odb $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v &: $(FLOW_DIR)/place.tcl $(FLOW_OUT)/4_scan.odb
+$(FLOW_OUT)/5_place.odb $(FLOW_OUT)/placed.def $(FLOW_OUT)/placed.v &: $(FLOW_STAMPS)/place.sha256
 	$(call flow_stage,place)
 
-$(FLOW_OUT)/6_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_OUT)/5_place.odb
+$(FLOW_OUT)/6_cts.odb: $(FLOW_STAMPS)/cts.sha256
 	$(call flow_stage,cts)
 
-$(FLOW_OUT)/7_route.odb: $(FLOW_DIR)/route.tcl $(FLOW_OUT)/6_cts.odb
+$(FLOW_OUT)/7_route.odb: $(FLOW_STAMPS)/route.sha256
 	$(call flow_stage,route)
 
-$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: $(FLOW_DIR)/finish.tcl $(FLOW_OUT)/7_route.odb
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: $(FLOW_STAMPS)/finish.sha256
 	$(call flow_stage,finish)
 
 # Stream out with the cells' GDS. The macro has none, so its cell stays empty.
@@ -55,7 +86,10 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
 FLOW_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def
+$(FLOW_STAMPS)/gds.sha256: $(FLOW_OUT)/final.def FORCE
+	$(call digest,$(FLOW_OUT)/final.def $(FLOW_DIR)/flow.mk,$(FLOW_LEFS) $(FLOW_GDS))
+
+$(FLOW_OUT)/final.gds: $(FLOW_STAMPS)/gds.sha256
 	@sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(FLOW_LEFS),<lef-files>$(lef)</lef-files>)#' \
 		-e 's#<layer-properties_file>.*</layer-properties_file>#<layer-properties_file>$(FLOW_PLATFORM)/KLayout/asap7.lyp</layer-properties_file>#' \
 		$(FLOW_PLATFORM)/KLayout/asap7.lyt > $(FLOW_OUT)/klayout.lyt

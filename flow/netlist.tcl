@@ -245,3 +245,133 @@ proc registers_across {net direction limit} {
   }
   return [dict values $found]
 }
+
+# Clock arrival at a pin for a rising edge of core_clk, midway between early
+# and late, in ps; empty if the clock does not reach it
+proc clock_arrival {pin corner {clock core_clk}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock pins of core_clk's sinks in groups: registers behind no clock gate,
+# registers behind one, the port registers among the first, the gates and
+# the macros
+proc clock_sink_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create ungated {} gated {} ports {} gates {} macros {}]
+  set ports [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL" ||
+        ![name_matches [$bterm getName] $::port_register_patterns]} {
+      continue
+    }
+    set found [expr {[$bterm getIoType] eq "INPUT" ? [registers_after [$bterm getNet] 200] : [registers_before [$bterm getNet] 200]}]
+    foreach inst $found {
+      dict set ports [$inst getName] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin {rclk wclk} {
+        dict lappend groups macros $name/$pin
+      }
+    } elseif {[is_clock_gate $inst]} {
+      if {[lindex [clock_source [$inst findITerm CLK]] 0] eq "core_clk"} {
+        dict lappend groups gates $name/CLK
+      }
+    } elseif {[is_flop $inst]} {
+      lassign [clock_source [$inst findITerm CLK]] port gated
+      if {$port ne "core_clk"} {
+        continue
+      }
+      dict lappend groups [expr {$gated ? "gated" : "ungated"}] $name/CLK
+      if {[dict exists $ports $name]} {
+        dict lappend groups ports $name/CLK
+      }
+    }
+  }
+  return $groups
+}
+
+# Report the clock arrivals of each group at each corner against the mean
+# of all registers, which is what port delays count from
+proc report_clock_arrivals {file} {
+  global corners
+  set groups [clock_sink_groups]
+  set report [open $file w]
+  foreach corner [dict keys $corners] {
+    set times [dict create]
+    dict for {group pins} $groups {
+      dict set times $group {}
+      foreach pin $pins {
+        set time [clock_arrival [get_pins $pin] $corner]
+        if {$time ne ""} {
+          dict lappend times $group $time
+        }
+      }
+    }
+    set registers [concat [dict get $times ungated] [dict get $times gated]]
+    set register_mean [mean $registers]
+    puts $report [format "%s: %d registers, mean arrival %.1f ps" $corner [llength $registers] $register_mean]
+    foreach group {ungated gated ports gates macros} {
+      set values [dict get $times $group]
+      if {[llength $values] == 0} {
+        continue
+      }
+      set line [format "clock %-5s %-8s %5d pins, mean %+6.1f, from %+6.1f to %+6.1f ps against the register mean" \
+        $corner $group [llength $values] [expr {[mean $values] - $register_mean}] \
+        [expr {[tcl::mathfunc::min {*}$values] - $register_mean}] \
+        [expr {[tcl::mathfunc::max {*}$values] - $register_mean}]]
+      puts $report $line
+      puts $line
+    }
+  }
+  close $report
+}
+
+# Connect the scan enable of each flop and clock gate on a tile net to the
+# nearest tile buffer, because the tree builder and the repairs move them
+# after the tree of the scan enable was built
+proc rehome_scan_enables {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_tile_* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend buffers [list $x $y [[$inst findITerm Y] getNet]]
+    }
+  }
+  set moved 0
+  foreach buffer $buffers {
+    foreach iterm [[lindex $buffer 2] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "SE" || !([is_flop $inst] || [is_clock_gate $inst])} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      foreach candidate $buffers {
+        lassign $candidate bx by net
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $net
+          set best $distance
+        }
+      }
+      if {$nearest ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved
+      }
+    }
+  }
+  puts "scan enable: $moved pins moved to a nearer tile buffer"
+}

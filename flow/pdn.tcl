@@ -27,10 +27,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# Drop the M5 straps onto the macros' M4 supply stripes
+# Strap each macro on M5 at half the core's pitch, centred on the macro, and
+# join those straps to the macros' M4 supply stripes and to the M6 mesh.
+# The macros draw far more current per area than the logic, and the denser
+# straps keep the drop inside them near that of the logic.
 define_pdn_grid -name macros -macro -cells $macro_name -voltage_domains CORE \
   -halo [concat $macro_halo $macro_halo]
+lassign $macro_straps layer width spacing pitch offset
+add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch \
+  -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -1,16 +1,68 @@
 # Placement of exu
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/netlist.tcl
 open_stage 4_scan
 set block [ord::get_db_block]
 check_constraints_cover
 
-# Place for timing. The scan enable tree is held, or timing-driven
-# placement would take its buffers out as it does the synthesis buffers.
-set scan_tree [get_cells {scan_enable_* scan_out_buffer_*}]
-set_dont_touch $scan_tree
+# Give every constant input its own tie cell beside it. The macros' write
+# masks are held high on 640 pins, which one tie cell could reach only
+# through a tree of buffers.
+repair_tie_fanout -separation $tie_separation
+
+# Place for timing. The scan output buffers and the scan enable's net are
+# held, or timing-driven placement would take out the buffers as it does
+# the synthesis buffers, and buffer the enable before its tree is built.
+set scan_outputs [get_cells scan_out_buffer_*]
+set port_net [[$block findBTerm $scan_enable_port] getNet]
+set_dont_touch $scan_outputs
+$port_net setDoNotTouch 1
 global_placement -timing_driven -density $place_density
-unset_dont_touch $scan_tree
+unset_dont_touch $scan_outputs
+$port_net setDoNotTouch 0
+
+# Drive the scan enables of the flops and clock gates through one buffer
+# for each tile, placed at its centre, and one for each column of tiles
+set core [$block getCoreArea]
+set tile [um $scan_enable_tile]
+set tiles [dict create]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend tiles [list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]] $iterm
+  }
+}
+set master [[ord::get_db] findMaster $scan_enable_buffer]
+set columns [dict create]
+set pins 0
+dict for {key members} $tiles {
+  lassign $key column row
+  if {![dict exists $columns $column]} {
+    set root [odb::dbInst_create $block $master scan_enable_column_$column]
+    set root_net [odb::dbNet_create $block scan_enable_column_net_$column]
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $root_net
+    $root setLocation [expr {[$core xMin] + $column * $tile + $tile / 2}] \
+      [expr {([$core yMin] + [$core yMax]) / 2}]
+    $root setPlacementStatus PLACED
+    dict set columns $column $root_net
+  }
+  set leaf [odb::dbInst_create $block $master scan_enable_tile_${column}_$row]
+  set leaf_net [odb::dbNet_create $block scan_enable_tile_net_${column}_$row]
+  [$leaf findITerm A] connect [dict get $columns $column]
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation [expr {[$core xMin] + $column * $tile + $tile / 2}] \
+    [expr {[$core yMin] + $row * $tile + $tile / 2}]
+  $leaf setPlacementStatus PLACED
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr pins
+  }
+}
+global_connect
+puts "scan enable: [dict size $columns] column and [dict size $tiles] tile buffers to $pins pins"
 
 # Take out the rounding ECO area's density limit, which the legalizer
 # would read as a blockage over the taps
@@ -41,7 +93,7 @@ set spares {}
 dict for {master_name count} $spare_cells {
   set master [[ord::get_db] findMaster $master_name]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie_cell] spare_tie_$master_name]
-  set tie_net [odb::dbNet_create $block spare_tie_$master_name]
+  set tie_net [odb::dbNet_create $block spare_low_$master_name]
   [$tie findITerm L] connect $tie_net
   lappend spares $tie
   for {set index 0} {$index < $count} {incr index} {
@@ -64,12 +116,18 @@ foreach spare $spares index [lsearch -all $spares *] {
 }
 global_connect
 set_dont_touch [get_cells spare_*]
-set_dont_touch [get_nets spare_tie_*]
+set_dont_touch [get_nets spare_low_*]
 puts "[llength $spares] spare and tie cells in the rounding ECO area"
 
-# Repair slew, capacitance and fanout, then legalize
+# Put a buffer on every port that switches, and repair slew, capacitance
+# and fanout, then legalize. The scan enable's case analysis is lifted for
+# the repair, because a constant net shows no slew and its tree would be
+# left unrepaired.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+read_constraints [lindex $sdc_files 0]
 detailed_placement
 check_placement
 

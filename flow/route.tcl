@@ -1,6 +1,7 @@
 # Routing of exu
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/netlist.tcl
 set ::clock_tree_built 1
 open_stage 6_cts
 set_propagated_clock [all_clocks]
@@ -8,10 +9,15 @@ set_propagated_clock [all_clocks]
 # Route globally and repair on the routes' parasitics
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $slew_margin
+read_constraints [lindex $sdc_files 0]
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
+rehome_scan_enables
 global_connect
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 

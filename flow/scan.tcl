@@ -5,25 +5,25 @@ source [file dirname [info script]]/netlist.tcl
 open_stage 3_pdn 0
 set block [ord::get_db_block]
 
-# Swap each plain flop for its scan twin. The twins have more pins, so each
-# is a new instance that takes over the old one's nets and name.
-set swapped 0
+# Swap each plain flop for its scan twin of the same size and threshold
+# voltage. The twins have more pins, so each is a new instance that takes
+# over the old one's nets and name.
+set swapped [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set twin ""
-  foreach {plain scan} $scan_swap {
-    if {[string match ${plain}_* $master]} {
-      set twin [string map [list $plain $scan] $master]
-    }
-  }
-  if {$twin eq ""} {
-    if {[is_flop $inst]} {
+  if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_(?:L|R|SL))$} $master -> base flavour] ||
+      ![dict exists $scan_swap $base]} {
+    if {[is_flop $inst] && ![string match SDF* $master]} {
       fail "flop [$inst getName] ($master) has no scan twin"
     }
     continue
   }
+  set twin [[ord::get_db] findMaster [dict get $scan_swap $base]_$flavour]
+  if {$twin eq "NULL"} {
+    fail "no scan twin [dict get $scan_swap $base]_$flavour for [$inst getName]"
+  }
   set name [$inst getName]
-  set replacement [odb::dbInst_create $block [[ord::get_db] findMaster $twin] ${name}_scan]
+  set replacement [odb::dbInst_create $block $twin ${name}_scan]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -34,10 +34,12 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
   $replacement rename $name
-  incr swapped
+  dict incr swapped [$twin getName]
 }
 global_connect
-puts "$swapped flops swapped for scan flops"
+dict for {master count} $swapped {
+  puts "$count flops swapped for $master"
+}
 
 # Place once to find where the flops lie
 global_placement -density $place_density
@@ -156,6 +158,32 @@ foreach order $chains {
   lappend ordered $order
 }
 
+# Remove a net that drives nothing, with the buffer or tie cell that drove
+# it and, in turn, the nets before that buffer
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set before "NULL"
+    if {$driver ne ""} {
+      if {![is_repeater $driver] && ![string match TIE* [[$driver getMaster] getName]]} {
+        return
+      }
+      if {[is_repeater $driver]} {
+        set before [[repeater_input $driver] getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $before
+  }
+}
+
 # Stitch each chain from its scan input to its scan output
 set report [open $report_dir/scan_chains.rpt w]
 foreach order $ordered chain [lsearch -all $ordered *] {
@@ -173,14 +201,7 @@ foreach order $ordered chain [lsearch -all $ordered *] {
   set port [$block findBTerm scan_out\[$chain\]]
   set old [$port getNet]
   $port disconnect
-  set drivers [$old getITerms]
-  if {[llength [$old getBTerms]] == 0 && [llength $drivers] == 1 &&
-      [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [[lindex $drivers 0] getInst]
-  }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
-  }
+  drop_unloaded $old
   set out_net [odb::dbNet_create $block scan_out_net_$chain]
   $port connect $out_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
@@ -195,37 +216,13 @@ foreach order $ordered chain [lsearch -all $ordered *] {
 }
 close $report
 
-# Drive the scan enables through one buffer for each tile of flops and one
-# for each column of tiles
+# Take every scan enable from the port for now. The placement stage gives
+# them a tree of buffers once the flops lie where they stay.
 set port_net [[$block findBTerm $scan_enable_port] getNet]
-set core [$block getCoreArea]
-set tile [um $scan_enable_tile]
-set tiles [dict create]
 foreach inst $flops {
-  lassign [$inst getLocation] x y
-  dict lappend tiles [list [expr {($x - [$core xMin]) / $tile}] [expr {($y - [$core yMin]) / $tile}]] $inst
-}
-set columns [dict create]
-set master [[ord::get_db] findMaster $scan_enable_buffer]
-dict for {key members} $tiles {
-  lassign $key column row
-  if {![dict exists $columns $column]} {
-    set root [odb::dbInst_create $block $master scan_enable_column_$column]
-    set root_net [odb::dbNet_create $block scan_enable_column_$column]
-    [$root findITerm A] connect $port_net
-    [$root findITerm Y] connect $root_net
-    dict set columns $column $root_net
-  }
-  set leaf [odb::dbInst_create $block $master scan_enable_tile_${column}_$row]
-  set leaf_net [odb::dbNet_create $block scan_enable_tile_${column}_$row]
-  [$leaf findITerm A] connect [dict get $columns $column]
-  [$leaf findITerm Y] connect $leaf_net
-  foreach inst $members {
-    [$inst findITerm SE] connect $leaf_net
-  }
+  [$inst findITerm SE] connect $port_net
 }
 global_connect
-puts "scan enable: [dict size $columns] column and [dict size $tiles] tile buffers"
 
 check_supplies
 save_stage 4_scan

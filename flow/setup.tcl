@@ -8,7 +8,6 @@ read_libraries
 read_verilog $netlist_file
 link_design $design_top
 set_wire_values
-set_dont_use $dont_use_cells
 
 # Check every constraint file against the netlist
 foreach file $sdc_files {
