@@ -123,7 +123,7 @@ check:
 # Whole sign-off from the committed files
 signoff: all
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	test $$status -eq 0
 

@@ -550,7 +550,11 @@ Clocking
 core, from which a balanced tree reaches every register. The macros are
 clocked about 50 ps ahead of the registers' mean arrival at SS (about 30 ps
 at FF). This lets their read data leave earlier, and it leaves each macro
-input at most one buffer short of the macro's 50 ps hold.
+input at most one buffer short of the macro's 50 ps hold. The macros' clock
+pins are taken off the net before the tree is built, and each macro gets a
+buffer of its own on the branch whose arrival is nearest that lead. The
+routed block measures 50.7 ps at SS and 28.9 ps at FF (run r13 in runs/),
+and no macro input needed a hold buffer.
 
 ``cfg_clk`` has its own small tree on the west edge, next to the register
 port. The two trees are asynchronous, and only the register port's
@@ -569,7 +573,7 @@ Floorplan
 ---------
 
 The core is a rectangle near 2:1, sized at 50% starting utilization, about
-185 x 92 um (see "Derived sizes and margins"). The data flows from the north
+165 x 83 um (see "Derived sizes and margins"). The data flows from the north
 edge, where the decoded ops and loads arrive, down through the slots to the
 register file on the south edge.
 
@@ -759,43 +763,22 @@ pairs.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The drop is an estimate until the sign-off power and IR analysis run on the
-routed block. The analysis works at the typical corner, so the
-specification's 3% is 21 mV of the 0.7 V supply on each rail. The block is
-one flat level and holds the whole 3%.
+The sign-off analysis works at the typical corner, so the specification's 3%
+is 21 mV of the 0.7 V supply on each rail. The block is one flat level and
+holds the whole 3%.
 
-Each macro is taken at 2.5 mW, which is 10 x 2.5 = 25 mW for the ten. The
-logic is estimated at about 20 mW: about 5,000 scan flip-flops at about 1 fJ
-of clock energy per cycle in the typical library (5 mW at 983 MHz), about
-as much again in the clock tree, and 45,000 gates switching at 20% activity
-at about 1 fJ per transition (9 mW). The block then draws 45 mW, or 64 mA.
-The macro row is the worst area, with 3.57 mA on each 234 um2 macro
-(15.3 uA/um2) against 28.6 mA on the 14,679 um2 of logic (1.95 uA/um2).
+The grid has M1 and M2 rails on every row, M5 straps every 5.4 um (every
+2.7 um over each macro, where they meet the macro's M4 supply stripes), M6
+straps every 5.4 um, M7 bridges every 10.8 um, and M8 and M9 straps every
+10.8 um, with the M9 straps as the supply pins. The M8 and M9 straps carry no
+signals.
 
-The estimate comes from a resistive model of the VDD net (the VSS net is its
-mirror) with this grid: M1 and M2 rails 0.018 um wide on every row, M5
-straps 0.12 um wide every 5.4 um with one more between each pair over the
-macro row, M6 straps 0.288 um wide every 5.4 um, M7 bridge straps 0.544 um
-wide every 10.8 um, and M8 and M9 straps 1.6 um wide every 21.6 um, the M9
-straps being the supply pins. Layer and via resistances are the platform's
-RC values scaled to the strap widths (M8 and M9, for which the platform gives
-none, at 8.4 and 8.9 ohm/um for a minimum-width wire), and each macro stripe
-meets each M5 strap through one V4 cut. The worst point is inside a macro of the row:
-
-=================================================  =========
-part of the path                                   drop (mV)
-=================================================  =========
-M9 pins through M8 and V7                          2.0
-M7 bridge down to the macro row                    3.7
-V6 and M6                                          0.8
-V5 and M5 over the macro                           0.8
-V4 and the macro's M4 stripe                       1.1
-total                                              8.5
-=================================================  =========
-
-The estimate is 8.5 mV, or 1.2% of the supply, against the 3% limit, and
-away from the macro row the drop is about 4 mV. With M7 bridges every
-21.6 um and M5 straps every 5.4 um over the macros, the same model gives
-about 19 mV (2.8%), too close to the limit, so the grid is planned with the
-denser straps over the macro row and a drop of no more than about 1.4%. The
-M7 bridges take about an eighth of the M7 tracks.
+The plan took each macro at 2.5 mW and the logic at about 20 mW, 45 mW in
+all, and a resistive model of the grid gave about 1.2%. The sign-off power
+analysis of the workload adds each macro's clock and pin energy from its
+Liberty (about 5.4 mW a macro) to the 2.5 mW of the limits, so the ten macros
+draw 79.4 mW and the block 91.8 mW at TT (run r13). With M8 and M9 straps
+every 21.6 um that current gave 2.96% on VDD, within the limit by 0.04%, so
+the upper straps were halved in pitch. The routed block measures 2.02% on VDD
+(14.1 mV) and 1.80% on VSS, with the worst point in the macro row. These
+figures rest on the macro's typical-only view.
