@@ -27,4 +27,5 @@ r11   enable tree after placement      layout          --        --        --   
 r12   slew repair with the enable      sign-off, part  --        --        --         --        --     --            `r06 to r13 <r06_signoff.rst>`_
       free
 r13   three-flop core reset RTL        sign-off        +57.1     0         +7.6       0         0      5,566 um2     `r06 to r13 <r06_signoff.rst>`_
+r14   the same layout, recorded        sign-off PASS   +57.1     0         +7.6       0         0      5,566 um2     `r06 to r13 <r06_signoff.rst>`_
 ====  ===============================  ==============  ========  ========  =========  ========  =====  ============  ==========================

@@ -65,8 +65,9 @@ The crossings check failed on the core reset synchronizer::
 
 The RTL now gives the core reset three flip-flops and takes the stall from
 the second. The flow reran from synthesis on that RTL, and the whole
-sign-off (r13) passed every check but the run record, which a run with
-``--record`` then wrote.
+sign-off (r13) passed every check but the run record. A second whole run
+on the same layout with ``--record`` (r14) wrote runs/signoff.csv and ended
+in SIGNOFF PASS.
 
 =========================================  ========  ========  ========  ===============
 figure                                     r06       r09       r10       r13 (final)
