@@ -39,10 +39,17 @@ path                                       before            after
 clock to ``add_result``, slot alone        about 470 ps      370 ps
 adder loop slack, placement (r03)          --                +308.3 ps
 accumulate loop slack, placement (r03)     --                +239.5 ps
+adder loop slack, placement (r13)          --                +259.9 ps
+accumulate loop slack, placement (r13)     --                +324.1 ps
+adder loop slack, routed (r13)             --                +244.1 ps
+accumulate loop slack, routed (r13)        --                +312.6 ps
 =========================================  ================  ===============
 
 The "before" figure of the adder is the unit figure of 370 ps plus the
 roughly 100 ps that the inversion select added in the slot's own synthesis.
 No change was made after placement, because both loops met timing there
-with margin. The worst adder-loop path ends at a MAC operand register, 656 ps
+with margin. The routed figures of r13 come from the routed database with
+ideal clocks and the flow's wire estimate, not from extracted parasitics; the
+whole sign-off of that layout met setup with +57.1 ps on its worst path,
+which lies in the register port's counters. The worst adder-loop path ends at a MAC operand register, 656 ps
 after the clock edge, through the bypass of the m1 read port.
