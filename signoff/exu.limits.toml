@@ -1,7 +1,8 @@
 # Alamosa-EXU limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Twice the measured size of the full design with MULTIPLIERS = 8 (29,029 cells at first synthesis)
+cells = 60000
 
 [limits]
 ir_drop_pct = 3.0
@@ -100,3 +101,8 @@ min = 7.9
 [[goal]]
 figure = "bench_sb_ops_per_cycle"
 min = 0.98
+
+# Outline fixed at RTL freeze: the core at 50% starting utilization, near 2:1, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 14700
