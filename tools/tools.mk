@@ -53,3 +53,12 @@ tools:
 		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)"
+
+# Synthesize the patch module $(2) from the RTL $(1) under the constraints $(4) into the netlist $(3)
+define synthesize_patch
+	@mkdir -p $(dir $(3))
+	@$(SYNTH) tools/synth_patch.tcl $(3).tmp $(basename $(3)).txt $(2) $(4) $(1) > $(basename $(3)).log 2>&1 \
+		|| { tail -20 $(basename $(3)).log; exit 1; }
+	@mv $(3).tmp $(3)
+	@grep -E '^\s+[0-9]+\s+[0-9.]+ cells' $(basename $(3)).txt | sed 's/^ */synthesis: patch of /'
+endef
