@@ -16,6 +16,7 @@ SLVT_LIMIT_PCT = 28
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+-include flow/loops.mk
 
 # Results of the flow that the checks read
 PLACED_DEF ?= $(BUILD)/flow/placed.def
@@ -85,7 +86,7 @@ LOOP_STAGE ?= 5_place
 
 loops: $(BUILD)/flow/$(LOOP_STAGE).odb
 	FLOW_LOOP_STAGE=$(LOOP_STAGE) $(PNR) $(PNR_FLAGS) -log $(BUILD)/flow/logs/loops_$(LOOP_STAGE).log flow/loop_report.tcl > /dev/null
-	@grep -E '^(loop|FAIL)' $(BUILD)/flow/logs/loops_$(LOOP_STAGE).log
+	@grep -E '^(loop|path|FAIL)' $(BUILD)/flow/logs/loops_$(LOOP_STAGE).log
 
 # Testbench on the RTL
 bench:

@@ -3,15 +3,18 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${1:?usage: tests/workload_trace.sh WORKDIR}
+work=${1:?usage: tests/workload_trace.sh WORKDIR [RTL_FILE...]}
+shift
 cd "$root"
 mkdir -p "$work"
 
-# Take the sources, bench and core period from the design description
+# Take the sources, bench and core period from the design description.
+# RTL files given after the folder replace the description's, for a
+# patched copy of the RTL.
 mapfile -t files < <(python3 -c '
-import json
+import json, sys
 design = json.load(open("design.json"))
-print("\n".join(design["files"] + design["bench"]["files"]))')
+print("\n".join((sys.argv[1:] or design["files"]) + design["bench"]["files"]))' "$@")
 period=$(python3 -c '
 import json
 print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -22,7 +25,7 @@ print(json.load(open("design.json"))["bench"].get("timescale") or "1ns/1ps")')
 # Build
 echo "workload_trace: building the testbench (${#files[@]} files) in $work"
 if ! verilator --binary --timing -Wno-fatal --timescale "$timescale" --top-module exu_tb \
-    -Mdir "$work/obj" -j "$(nproc)" "${files[@]}" > "$work/build.log" 2>&1; then
+    -Mdir "$work/obj" -j "${TRACE_JOBS:-$(nproc)}" "${files[@]}" > "$work/build.log" 2>&1; then
   grep '%Error' "$work/build.log" | head -20
   echo "workload_trace: build failed, see $work/build.log"
   exit 1
