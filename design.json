@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=bypass",
                  "+test=order", "+test=ports", "+test=core_reset", "+test=regport", "+test=cfg_reset",
-                 "+test=datapath"]
+                 "+test=datapath", "+test=ties"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/exu_model.sv",

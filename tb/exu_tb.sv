@@ -96,6 +96,20 @@ module exu_tb;
     bit [63:0] data;
   } timed_load_t;
 
+  // One write-back lane of the tie run: its accumulator is whole * 2^15 + fraction
+  typedef struct {
+    int whole;
+    int fraction;
+    int rounded;
+    bit clipped;
+  } tie_case_t;
+
+  // Write-back word of one tie group, checked when its store comes out
+  typedef struct {
+    int        group;
+    bit [63:0] data;
+  } tie_word_t;
+
   // Bench state
   exu_model   model;
   exu_rules   rules;
@@ -103,6 +117,7 @@ module exu_tb;
   step_t      prog[$];
   load_t      loads[$];
   timed_load_t timed_loads[$];
+  tie_word_t  tie_words[$];
   int         recent_tags[$];
   int         anchor_edge = -1;
   step_t      driven;
@@ -1850,6 +1865,239 @@ module exu_tb;
       cfg_check(CSR_STATUS);
     endtask
 
+    // Rounding ties of MAC write-back
+
+    localparam int HALF = 16384;
+    localparam int TIE_SCALE_REG = 58;
+    localparam int TIE_UNIT_REG = 59;
+    localparam int TIE_FIRST_REG = 60;
+
+    // Kinds of write-back lane that the tie run counts
+    localparam int TIE_POSITIVE_ODD = 0;
+    localparam int TIE_POSITIVE_EVEN = 1;
+    localparam int TIE_NEGATIVE_ODD = 2;
+    localparam int TIE_NEGATIVE_EVEN = 3;
+    localparam int TIE_UPPER_INSIDE = 4;
+    localparam int TIE_UPPER_OVER = 5;
+    localparam int TIE_LOWER_INSIDE = 6;
+    localparam int TIE_LOWER_OVER = 7;
+    localparam int TIE_ABOVE = 8;
+    localparam int TIE_BELOW = 9;
+    localparam int TIE_OTHER = 10;
+    localparam int TIE_KINDS = 11;
+
+    tie_case_t ties[$];
+    int tie_counts[TIE_KINDS];
+    int tie_lanes_checked = 0;
+
+    // Lanes in groups of four, one group per write-back, with the answers of round half up
+    function void tie_table();
+      ties = '{
+        // Small ties of both parities
+        '{     0, HALF,          1, 1'b0},
+        '{     1, HALF,          2, 1'b0},
+        '{     2, HALF,          3, 1'b0},
+        '{     3, HALF,          4, 1'b0},
+        '{    -1, HALF,          0, 1'b0},
+        '{    -2, HALF,         -1, 1'b0},
+        '{    -3, HALF,         -2, 1'b0},
+        '{    -4, HALF,         -3, 1'b0},
+
+        // Larger ties
+        '{  1000, HALF,       1001, 1'b0},
+        '{ 12345, HALF,      12346, 1'b0},
+        '{ -1001, HALF,      -1000, 1'b0},
+        '{-20000, HALF,     -19999, 1'b0},
+
+        // One step either side of half
+        '{     0, HALF + 1,      1, 1'b0},
+        '{     0, HALF - 1,      0, 1'b0},
+        '{    -1, HALF + 1,      0, 1'b0},
+        '{    -1, HALF - 1,     -1, 1'b0},
+        '{     2, HALF + 1,      3, 1'b0},
+        '{     3, HALF - 1,      3, 1'b0},
+        '{    -2, HALF + 1,     -1, 1'b0},
+        '{    -3, HALF - 1,     -3, 1'b0},
+
+        // Upper bound, not clipped
+        '{ 32766, HALF,      32767, 1'b0},
+        '{ 32765, HALF,      32766, 1'b0},
+        '{ 32766, HALF - 1,  32766, 1'b0},
+        '{ 32767, HALF - 1,  32767, 1'b0},
+
+        // Upper bound, the tie clips
+        '{ 32767, HALF,      32767, 1'b1},
+        '{ 32766, HALF + 1,  32767, 1'b0},
+        '{ 16383, HALF,      16384, 1'b0},
+        '{-16384, HALF,     -16383, 1'b0},
+
+        // Lower bound, not clipped
+        '{-32768, HALF,     -32767, 1'b0},
+        '{-32767, HALF,     -32766, 1'b0},
+        '{-32769, HALF,     -32768, 1'b0},
+        '{-32769, HALF + 1, -32768, 1'b0},
+
+        // Lower bound, clipped
+        '{-32770, HALF,     -32768, 1'b1},
+        '{-32769, HALF - 1, -32768, 1'b1},
+        '{-32768, HALF - 1, -32768, 1'b0},
+        '{-32767, HALF - 1, -32767, 1'b0},
+
+        // Past the upper bound, and both bounds exactly
+        '{ 32768, HALF,      32767, 1'b1},
+        '{ 32767, HALF + 1,  32767, 1'b1},
+        '{ 32767, 0,         32767, 1'b0},
+        '{-32768, 0,        -32768, 1'b0}
+      };
+    endfunction
+
+    function int tie_kind(tie_case_t c);
+      if (c.fraction == HALF + 1)
+        return TIE_ABOVE;
+      if (c.fraction == HALF - 1)
+        return TIE_BELOW;
+      if (c.fraction != HALF)
+        return TIE_OTHER;
+      if (c.whole >= 32767)
+        return TIE_UPPER_OVER;
+      if (c.whole >= 32765)
+        return TIE_UPPER_INSIDE;
+      if (c.whole < -32768)
+        return TIE_LOWER_OVER;
+      if (c.whole <= -32767)
+        return TIE_LOWER_INSIDE;
+      if (c.whole >= 0)
+        return (c.whole % 2 != 0) ? TIE_POSITIVE_ODD : TIE_POSITIVE_EVEN;
+      return (c.whole % 2 != 0) ? TIE_NEGATIVE_ODD : TIE_NEGATIVE_EVEN;
+    endfunction
+
+    function string tie_kind_name(int kind);
+      case (kind)
+        TIE_POSITIVE_ODD:  return "half, positive, odd truncated result";
+        TIE_POSITIVE_EVEN: return "half, positive, even truncated result";
+        TIE_NEGATIVE_ODD:  return "half, negative, odd truncated result";
+        TIE_NEGATIVE_EVEN: return "half, negative, even truncated result";
+        TIE_UPPER_INSIDE:  return "half, just inside the upper bound";
+        TIE_UPPER_OVER:    return "half, rounding at or over the upper bound";
+        TIE_LOWER_INSIDE:  return "half, just inside the lower bound";
+        TIE_LOWER_OVER:    return "half, truncated below the lower bound";
+        TIE_ABOVE:         return "just above half";
+        TIE_BELOW:         return "just below half";
+        default:           return "other fractions";
+      endcase
+    endfunction
+
+    function bit [39:0] tie_value(tie_case_t c);
+      return 40'(longint'(c.whole) * 32768 + longint'(c.fraction));
+    endfunction
+
+    // Check one written-back word against the table
+    function void tie_store(logic [63:0] data);
+      tie_word_t word;
+      tie_case_t c;
+      word = tie_words.pop_front();
+      for (int lane = 0; lane < 4; lane++) begin
+        c = ties[4 * word.group + lane];
+        tie_counts[tie_kind(c)]++;
+        tie_lanes_checked++;
+        if (data[lane * 16 +: 16] !== word.data[lane * 16 +: 16])
+          fail($sformatf("ties: group %0d lane %0d (truncated %0d, fraction %0d) wrote %0d, the table gives %0d",
+                         word.group, lane, c.whole, c.fraction, $signed(data[lane * 16 +: 16]), c.rounded));
+      end
+    endfunction
+
+    task test_ties();
+      bit [63:0] high;
+      bit [63:0] middle;
+      bit [63:0] low;
+      bit [31:0] status;
+      bit [15:0] rounded;
+      bit saturated;
+      bit clipped;
+      int groups;
+      int first;
+      int rd;
+      tie_word_t word;
+      tie_table();
+      groups = ties.size() / 4;
+      if (ties.size() % 4 != 0)
+        fail($sformatf("ties: the table holds %0d lanes, not whole groups of four", ties.size()));
+      for (int kind = 0; kind < TIE_KINDS; kind++)
+        tie_counts[kind] = 0;
+
+      // Hold the model to the table
+      $display("ties: %0d lanes against the model", ties.size());
+      foreach (ties[i]) begin
+        rounded = round_sat(tie_value(ties[i]), saturated);
+        if ($signed(rounded) != ties[i].rounded || saturated != ties[i].clipped)
+          fail($sformatf("ties: the model rounds %0d + %0d/32768 to %0d (clipped %b), the table gives %0d (clipped %b)",
+                         ties[i].whole, ties[i].fraction, $signed(rounded), saturated, ties[i].rounded, ties[i].clipped));
+      end
+
+      // Load the operands of every group
+      // Each lane's y is -2^15 or 1, so x alone sets the product. The truncated result is
+      // split over two products because one product reaches only 2^30.
+      queue_load(TIE_SCALE_REG, 64'h0000_8000_0000_8000);
+      queue_load(TIE_UNIT_REG, 64'h0000_0001_0000_0001);
+      for (int g = 0; g < groups; g++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          tie_case_t c;
+          c = ties[4 * g + lane];
+          high[lane * 16 +: 16] = 16'(-(c.whole / 2));
+          middle[lane * 16 +: 16] = 16'(-(c.whole - c.whole / 2));
+          low[lane * 16 +: 16] = 16'(c.fraction);
+        end
+        queue_load(TIE_FIRST_REG + 3 * g, high);
+        queue_load(TIE_FIRST_REG + 3 * g + 1, middle);
+        queue_load(TIE_FIRST_REG + 3 * g + 2, low);
+      end
+      wait_idle(4);
+
+      // Accumulate, write back and store each group, then read the saturation flag
+      $display("ties: %0d groups of four lanes", groups);
+      for (int g = 0; g < groups; g++) begin
+        bit set;
+        bit conjugate;
+        set = g % 2;
+        conjugate = g % 4 >= 2;
+        first = TIE_FIRST_REG + 3 * g;
+        rd = TIE_FIRST_REG + 3 * groups + g;
+        push(1'b0, '0, 1'b1, mac(conjugate ? MAC_CMULC : MAC_CMUL, 1'b0, set, 0, first, TIE_SCALE_REG));
+        push(1'b0, '0, 1'b1, mac(conjugate ? MAC_CMACC : MAC_CMAC, 1'b0, set, 0, first + 1, TIE_SCALE_REG));
+        if (g % 3 == 2) begin
+          push(1'b0, '0, 1'b1, mac(MAC_CMAC, 1'b0, set, 0, first + 2, TIE_UNIT_REG));
+          push(1'b0, '0, 1'b1, mac(MAC_ACCWB, 1'b0, set, rd, 0, 0));
+        end else begin
+          push(1'b0, '0, 1'b1, mac(MAC_CMAC, 1'b1, set, rd, first + 2, TIE_UNIT_REG));
+        end
+        push_empty(3);
+        push(1'b1, store_only(rd), 1'b0, '0);
+        word.group = g;
+        clipped = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          word.data[lane * 16 +: 16] = 16'(ties[4 * g + lane].rounded);
+          clipped |= ties[4 * g + lane].clipped;
+        end
+        tie_words.push_back(word);
+        wait_idle(8);
+        cfg_read(CSR_STATUS, status);
+        if (status[1] !== clipped)
+          fail($sformatf("ties: saturation flag %b after group %0d, the table gives %b", status[1], g, clipped));
+        if (status[1])
+          cfg_write_reg(CSR_STATUS, 32'd2);
+      end
+
+      // Report the lanes of each kind
+      if (tie_words.size() != 0)
+        fail($sformatf("ties: %0d write-back stores never came out", tie_words.size()));
+      $display("ties: %0d lanes checked against the table", tie_lanes_checked);
+      for (int kind = 0; kind < TIE_KINDS; kind++) begin
+        $display("ties: %2d %s", tie_counts[kind], tie_kind_name(kind));
+        if (kind != TIE_OTHER && tie_counts[kind] == 0)
+          fail($sformatf("ties: no lane of the kind '%s'", tie_kind_name(kind)));
+      end
+    endtask
+
   endclass
 
   exu_tests tests;
@@ -2031,6 +2279,10 @@ module exu_tb;
     model.edge_step(k, s_stall !== 1'b0);
     check_outputs(k, s_stv, s_std, s_brv, s_brt, s_brtg);
 
+    // Check a tie-run store against its table
+    if (s_stv === 1'b1 && tie_words.size() > 0)
+      tests.tie_store(s_std);
+
     // Port trace once reset has acted, one line whenever an output changes
     if (trace_on && k >= 5) begin
       line = $sformatf("%b %b %h %b %b %h %b %h %h", s_stall, s_stv, s_std, s_brv, s_brt, s_brtg,
@@ -2114,6 +2366,7 @@ module exu_tb;
       "regport":    tests.test_regport();
       "cfg_reset":  tests.test_cfg_reset();
       "datapath":   tests.test_datapath();
+      "ties":       tests.test_ties();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     tests.wait_idle(12);
