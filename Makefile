@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 -include flow/loops.mk
+-include flow/views.mk
 
 # Results of the flow that the checks read
 PLACED_DEF ?= $(BUILD)/flow/placed.def

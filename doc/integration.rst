@@ -1,0 +1,312 @@
+Alamosa-EXU integration notes
+=============================
+
+``exu`` is one flat hardened block of 168.75 x 86.94 um in ASAP7. Its ten
+register-file macros stand along the south edge, the wide interfaces enter on
+the north edge, and the register port, the clocks, the resets and the scan
+ports enter on the west edge. Signals are routed on M2 to M7 inside the
+block, the power grid reaches up to M9, and the supply pins are the block's
+M9 straps. You place it as a macro from its LEF abstract and time it from its
+Liberty models, or flat from its netlist and parasitics.
+
+Unless a figure names another source, it comes from the whole sign-off run
+r15 of the base revision, which ended in SIGNOFF PASS. It ran on the layout
+of r14 (see runs/) and gave the same figures. The views of the base revision
+are made from that layout.
+
+Views
+-----
+
+``make views`` builds the views of every revision under
+``build/views/REVISION/``, and ``make views-base`` or ``make views-eco`` builds
+one. The revisions are listed in ``VIEWS_REVISIONS`` (default ``base eco``).
+Every revision has the same file names.
+
+==================  ==============================================================
+file                contents
+==================  ==============================================================
+``exu.gds``         the layout as routed, with the standard cells' layout. The
+                    macro cell ``fakeregfile_64x64`` is empty, because the kit
+                    ships no layout for it.
+``exu.lef``         the abstract: pins as placed, every layer from M1 to M8
+                    blocked over the whole block, and the supply pins on M9
+``exu_SS.lib``      timing model at SS (0.63 V, 100 C)
+``exu_TT.lib``      timing model at TT (0.70 V, 25 C)
+``exu_FF.lib``      timing model at FF (0.77 V, 0 C)
+``exu.v``           the routed netlist, with tap and fill cells
+``exu.spef``        the parasitics of the routed layout
+``exu_func.sdc``    the constraints of the functional mode
+``exu_shift.sdc``   the constraints of the scan shift mode
+``readback.txt``    each view read back once, with the command and its result
+==================  ==============================================================
+
+Each timing model is written in a layout session that loads that corner's
+libraries alone, from the functional constraints without their
+``set_driving_cell`` line, so that no driving cell is counted into the arcs.
+The models therefore describe the functional mode (``scan_en`` at 0). They
+include the 5% derate on cells and wires and the 10% derate on the macro that
+the block was signed off with, so leave the block's arcs out of your own
+derate. The block was extracted once, with one set of RC rules for every
+corner, so there is one SPEF.
+
+M9 is left out of the abstract's obstructions. The block has nothing on M9
+but its supply straps, so you may route or strap on M9 between them. M8
+carries the block's own grid and stays blocked.
+
+The mode constraints name the block's ports and leaf pins only. They source
+``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival``
+picks the register clock pin at the mean clock arrival as the reference of
+every port delay. If you time the block flat without that command, set the
+references by hand from the figures under "Clocks".
+
+The read-back of the base revision (``make views-base``) gave these results.
+The worst setup and hold slack are the layout tool's own figures on the
+read-back netlist at SS, not sign-off figures.
+
+=========  =========================================================================
+view       result
+=========  =========================================================================
+LEF        366 pins on the north edge on M5, 96 on the west edge on M4, VDD and VSS
+           with 15 shapes each on M9, M1 to M8 blocked
+Liberty    all 462 signal pins of the abstract in each model, and the clock-to-output
+           delays and the clocks' period and pulse-width checks fall from SS to TT
+           to FF
+netlist    213,628 instances linked, every loaded net annotated from the SPEF,
+           functional mode at SS with +48.9 ps setup and +18.1 ps hold slack
+GDS        one top cell ``exu``, 168.750 x 86.940 um
+=========  =========================================================================
+
+Pins
+----
+
+The block has 462 signal pins and two supply pins. Every signal pin is 24 nm
+wide and lies on the block's boundary.
+
+=====  =====  ======  ==============================================================
+edge   layer  pins    order
+=====  =====  ======  ==============================================================
+north  M5     366     ``br_``, ``op0_``, ``op_stall``, ``st_``, ``ld_``, ``op1_``
+                      from west to east, at a pitch of 0.432 um
+west   M4     96      ``cfg_`` in alphabetical order, ``cfg_clk``, ``core_clk``,
+                      ``cfg_rst_n``, ``core_rst_n``, ``scan_en``,
+                      ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
+                      from south to north, at a pitch of 0.816 um
+=====  =====  ======  ==============================================================
+
+The north edge follows the neighbours' bit order, which is frozen with the
+RTL and given in "Alamosa-EXU interface", section "North-edge bit order".
+Within each bus bit 0 is at the west end, and the single-bit signals of a
+group stand where that section says (``br_taken`` first and ``br_valid``
+last in the ``br_`` group, for example). On the west edge every bus runs
+from bit 0 in the south, and the ``cfg_`` pins run from 4.4 um to 65.2 um
+above the block's south edge.
+
+Clocks
+------
+
+``core_clk`` runs at 983.04 MHz (1017.25 ps) and ``cfg_clk`` at 50 MHz. The
+two are asynchronous, and only the register port's synchronizers and
+qualified data cross between them. Each clock enters on the west edge and
+drives a tree of its own inside the block, so you deliver each to its pin as
+a single sink. The block's constraints carry 30 ps of setup and 8 ps of hold
+uncertainty.
+
+The port registers see these clock latencies from the clock pins (r15, the
+clocks check). The spread is the largest distance of a port register from
+the mean of all registers, and sign-off allows 50.9 ps (5% of the period).
+
+======  ==============================  ====================  ========================
+corner  ``core_clk`` mean arrival (ps)  port register spread  ``cfg_clk`` mean arrival
+======  ==============================  ====================  ========================
+SS      249.8                           12.3 ps               72.0 ps
+TT      182.3                           10.1 ps               51.6 ps
+FF      144.5                           10.1 ps               40.6 ps
+======  ==============================  ====================  ========================
+
+``make clock-report`` on the same layout (logs in ``build/checks/``) puts the
+``core_clk`` port registers between -12.7 and +10.9 ps of the mean at SS and
+between -7.6 and +9.9 ps at FF. The macros are clocked ahead of the
+registers, by 50.7 ps at SS and 28.9 ps at FF (run r13, same layout).
+
+Port budgets
+------------
+
+Every port delay of the block is counted from the mean clock arrival at the
+block's registers, so the block's insertion delay does not count against
+you as long as your registers at the other end of each port see the clock
+at that same time. Balance your tree so that they do, with the latencies
+above as the target. The Liberty models carry the block's clock tree path
+for this.
+
+The table gives what the block leaves to you, in the functional mode. An
+input budget is the latest arrival at the pin after your launching edge, and
+an output budget is the time from the pin to your capturing register,
+setup included. Every port also has a minimum external delay of 0, so the
+block meets hold with no delay on your side.
+
+===========================================  =====  ========  ======================
+ports                                        dir    clock     left to you
+===========================================  =====  ========  ======================
+``op0_*``, ``op1_*``                         in     core_clk  410 ps
+``ld_*``                                     in     core_clk  510 ps
+``op_stall``, ``st_*``                       out    core_clk  460 ps
+``br_*``                                     out    core_clk  560 ps
+``cfg_req``, ``cfg_write``, ``cfg_addr``,    in     cfg_clk   8 ns (40% of 20 ns)
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                   out    cfg_clk   8 ns
+===========================================  =====  ========  ======================
+
+The models state the same budgets against the block's clock pins. These arcs
+of the base revision's models come from the read-back of
+``make views-base``, with a sharp clock edge and no load, the worse edge
+of each.
+
+===========================================  ========  ========  ========
+arc                                          SS (ps)   TT (ps)   FF (ps)
+===========================================  ========  ========  ========
+``core_clk`` to ``br_target[0]``             331.2     238.3     185.3
+``core_clk`` to ``st_data[0]``               446.6     317.4     242.6
+``core_clk`` to ``op_stall``                 442.0     316.6     243.9
+``op0_data[0]`` setup to ``core_clk``        -75.1     -63.7     -53.0
+``op0_data[0]`` hold after ``core_clk``      159.1     122.3     100.5
+``ld_data[0]`` setup to ``core_clk``         -66.2     -55.8     -47.1
+``ld_data[0]`` hold after ``core_clk``       143.3     111.6     92.5
+``cfg_clk`` to ``cfg_ack``                   195.2     137.8     105.6
+minimum period of ``core_clk``               968.3     689.1     545.1
+===========================================  ========  ========  ========
+
+The hold times are long because the block's own insertion delay lies
+between the clock pin and its port registers. Your tree must make up the
+same delay to your registers at the other end of these ports.
+
+The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and
+5 fF on every output. The models give the arcs for other slews and loads, up
+to 92 fF at an output.
+
+``core_rst_n`` and ``cfg_rst_n`` have no port budget. Inside the block each
+is bounded to 1017.25 ps from its pin to the first stage of its
+synchronizers, and hold is not checked.
+
+Resets and start-up
+-------------------
+
+Both resets are asynchronous and active low, and each is synchronized inside
+the block, ``core_rst_n`` by three flip-flops in ``core_clk`` and
+``cfg_rst_n`` by two in ``cfg_clk``. The scan flip-flops have no
+asynchronous reset, so a reset acts only on clock edges. Keep both clocks
+running while a reset is low, and hold it low for three or more edges of its
+clock.
+
+After ``core_rst_n`` rises, ``op_stall`` stays high until the core domain
+has left reset. Present the first bundle at an edge at which ``op_stall`` is
+low. Load returns presented while the core domain is in reset are dropped,
+and the register file keeps its contents through a core reset.
+
+The register port is a four-phase handshake on ``cfg_clk``. Raise
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, hold
+all four until ``cfg_ack`` rises, then drop ``cfg_req`` and wait for
+``cfg_ack`` to fall before the next request. With both clocks at speed and
+the core out of reset, ``cfg_ack`` follows within four ``cfg_clk`` edges,
+but there is no fixed count. A request raised while the core is in reset is
+served after the core leaves reset. The edge counts and every case in which
+a reset meets traffic are given in "Alamosa-EXU interface", sections
+"Resets" and "Where requests meet".
+
+Scan
+----
+
+Every flip-flop is on one of eight chains. The layout flow reports them as
+follows (``build/flow/reports/scan_chains.rpt``, the signed-off layout).
+
+=====  ================  =================  ========  =====  =======
+chain  scan input        scan output        clock     flops  inverts
+=====  ================  =================  ========  =====  =======
+0      ``scan_in[0]``    ``scan_out[0]``    core_clk  757    yes
+1      ``scan_in[1]``    ``scan_out[1]``    core_clk  758    no
+2      ``scan_in[2]``    ``scan_out[2]``    core_clk  759    yes
+3      ``scan_in[3]``    ``scan_out[3]``    core_clk  757    yes
+4      ``scan_in[4]``    ``scan_out[4]``    core_clk  757    yes
+5      ``scan_in[5]``    ``scan_out[5]``    core_clk  757    yes
+6      ``scan_in[6]``    ``scan_out[6]``    core_clk  757    yes
+7      ``scan_in[7]``    ``scan_out[7]``    cfg_clk   78     no
+=====  ================  =================  ========  =====  =======
+
+Each scan flip-flop passes its scan input on from its inverted output, so a
+chain of odd length inverts the pattern. 759 shift edges load every chain.
+
+In the scan shift mode you hold ``scan_en`` at 1 and run both clocks at
+100 MHz (10 ns). Every scan port then has a budget of 3 ns (30% of the
+period) on its clock, and every clock gate is open. In the functional mode
+hold ``scan_en`` at 0. ``scan_en`` drives its own buffer tree inside the
+block, so it is one load at the pin. Only the functional and the scan shift
+modes are signed off, and capture at speed was not analysed. The project's
+own shift simulation passed all eight chains on the same layout (``make
+own-checks`` with r14).
+
+Power and supplies
+------------------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 15 of each, 1.6 um wide and
+10.8 um apart, running from 2.15 um to 84.79 um above the block's south edge.
+The ``VDD`` straps start at x = 8.96 um and the ``VSS`` straps at
+x = 6.36 um. Connect every strap. The block's drop analysis fed each net at
+all of its strap shapes at once.
+
+The IR-drop limit is 3% of the 0.7 V supply (21 mV) on each rail, and it is
+shared between the block and your grid, because their drops add. The static
+analysis of r15 at TT gives the block's share, and the rest is yours from the
+bumps to the block's straps.
+
+=====  ====================  =================
+rail   block's drop (r15)    left to you
+=====  ====================  =================
+VDD    2.02% (14.1 mV)       0.98% (6.9 mV)
+VSS    1.80% (12.6 mV)       1.20% (8.4 mV)
+=====  ====================  =================
+
+Both worst points lie at the macro ``u_regfile.u_ram_st_even.u_macro``.
+The sustained workload draws 91.8 mW at TT (about 131 mA at 0.7 V), of which
+the ten macros draw 79.4 mW and leakage 1.3 mW.
+
+Figures on the macro's typical view
+-----------------------------------
+
+The register-file macro has a typical timing view only, and no layout. These
+figures rest on it and are estimates:
+
+* the power and therefore the IR drop of both rails, because the macros'
+  share is each macro's 2.5 mW and the clock and pin energy of its Liberty,
+* the slack of every path into or out of a macro, which carries a 10%
+  derate on the macro's delays in every model and mode,
+* the macro clock lead given under "Clocks".
+
+Every port starts or ends at a flip-flop, so the port arcs of the models do
+not pass a macro. The models' minimum period of ``core_clk`` follows the
+block's worst internal path and may rest on the macro.
+
+Revisions
+---------
+
+The two revisions differ only in the rounding of MAC write-back. Their
+macros, pins and clock tree are the same, so one floorplan serves both.
+Compare the two abstracts' pins before you switch.
+
+========  =========================  ==================================
+revision  rounding of write-back     views made from
+========  =========================  ==================================
+base      round half up              ``build/flow`` (the r14 layout)
+eco       round half to even         ``build/eco/flow``
+========  =========================  ==================================
+
+=====================================  ====================  ===============
+figure                                 base                  eco
+=====================================  ====================  ===============
+sign-off run and verdict               r15, SIGNOFF PASS     see runs/
+setup slack, functional mode at SS     +57.1 ps              see runs/
+hold slack, worst mode and corner      +7.6 ps (FF)          see runs/
+``core_clk`` mean arrival at SS        249.8 ps              see runs/
+port register spread at SS             12.3 ps               see runs/
+power, workload at TT                  91.8 mW               see runs/
+IR drop, VDD and VSS                   2.02% and 1.80%       see runs/
+placed cells                           36,606                see runs/
+=====================================  ====================  ===============
