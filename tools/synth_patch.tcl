@@ -16,14 +16,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {SDF* ICG* DHL* DLL* DFF*}
 set_dont_use {*_ASAP7_75t_R}
 
-# Build the patch, with the parameters of its variant, and the registers' polarity kept
-set parameters {}
-if {[info exists env(PATCH_PARAMETERS)]} {
-    foreach setting $env(PATCH_PARAMETERS) {
-        lappend parameters -parameter $setting
-    }
-}
-read_rtl -top $top {*}$parameters $sources
+# Build the patch with the registers' polarity kept
+read_rtl -top $top $sources
 set_design_rules -same_polarity
 read_sdc $sdc
 synthesize
