@@ -573,7 +573,9 @@ Floorplan
 ---------
 
 The core is a rectangle near 2:1, sized at 50% starting utilization, about
-165 x 83 um (see "Derived sizes and margins"). The data flows from the north
+165 x 83 um (see "Derived sizes and margins"). The outline was frozen at RTL
+freeze with the die of 168.75 x 86.94 um (14,671 um2 in sign-off run r14), and
+the specification holds the die to at most 14,700 um2. The data flows from the north
 edge, where the decoded ops and loads arrive, down through the slots to the
 register file on the south edge.
 
@@ -737,19 +739,21 @@ group                                                  pins
 total                                                  366
 =====================================================  =====
 
-M5 has a pitch of 48 nm, so the 169.9 um north edge of the die offers
-169.9 / 0.048 = 3,539 tracks. The 366 pins use 10.3% of them, one pin for
-every 10 tracks on average. Even at a pitch of two tracks (0.096 um) they span only 35 um, so
-each group can sit over the logic that uses it.
+M5 has a pitch of 48 nm, so the 168.75 um north edge of the die offers
+168.75 / 0.048 = 3,515 tracks. The 366 pins use 10.4% of them, one pin for
+every 10 tracks on average. Even at a pitch of two tracks (0.096 um) they
+span only 35 um, so each group can sit over the logic that uses it.
 
 Area
 ~~~~
 
-The plan estimated about 6,000 um2 of cells (about 50,000 cells). The
-first synthesis of the full RTL at MULTIPLIERS = 8 gives 28,993 cells and
-4,402 um2 of standard cells (run r02 in runs/), and the scan swap brings the
-cells to 4,543 um2. The eight multipliers therefore stay, and the measured
-count replaces the plan's estimate. The ten macros take 10 x 8.36 x 28 =
+The statement of work estimated about 6,000 um2 of cells (about 50,000
+cells). The first synthesis of the full RTL at MULTIPLIERS = 8 gives 28,993
+cells and 4,402 um2 of standard cells (run r02 in runs/), and the scan swap
+brings the cells to 4,543 um2. The eight multipliers therefore stay, and the
+estimate of about 50,000 cells is corrected to the first synthesis's count:
+the planned size is 60,000 cells, twice the 29,029 cells that the sign-off
+counts in that netlist. No unit is padded or cut to reach either figure. The ten macros take 10 x 8.36 x 28 =
 2,341 um2. Utilization counts the macros with the cells, so at 50% the core
 needs
 
