@@ -6,8 +6,9 @@ architecture of the cluster step by step, and each fault that a case could
 show was fixed in the specification. Severity is high where a program gets a
 wrong result, a write is lost or a limit is broken, and medium where
 throughput or sign-off margin suffers. Cases R1 to R8 come from a first
-reading and S1 to S5 from a second reading of the revised architecture. The
-tests are runs of the testbench, chosen with ``+test=NAME``.
+reading and S1 to S5 from a second reading of the revised architecture. T1
+was found later, by the sign-off's gate-level runs from random power-up
+states. The tests are runs of the testbench, chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,21 @@ tests are runs of the testbench, chosen with ``+test=NAME``.
        specification, is that the compiler places a bundle without a MAC
        operation between two MAC operations, and the intake asserts it.
      - In the test plan of a build with 4 (the intake assertion), not run
+   * - T1
+     - At power-up the testbench held ``cfg_rst_n`` low for one ``cfg_clk``
+       edge. The core side of the handshake left its reset about 40 ns
+       before the ``cfg_clk`` side was reset, served a request that the
+       random power-up state held, and ``cfg_ack`` rose for the bench's
+       first read, which returned 0 for the ID register. The sign-off's
+       gate-level run of ``+test=regport`` on the ECO revision's
+       synthesized netlist failed from one of its three random starts. Of
+       40 further random starts, one failed on each of the four netlists,
+       and one of 60 failed on the RTL.
+     - high
+     - The specification requires each reset to be held low for at least
+       three edges of its own clock. The testbench holds its power-up reset
+       that long and fails any run whose resets are shorter. The RTL is
+       unchanged.
+     - Every run (the testbench's reset-width check), and the gate-level
+       runs from random starts
+

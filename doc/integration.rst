@@ -194,8 +194,11 @@ Both resets are asynchronous and active low, and each is synchronized inside
 the block, ``core_rst_n`` by three flip-flops in ``core_clk`` and
 ``cfg_rst_n`` by two in ``cfg_clk``. The scan flip-flops have no
 asynchronous reset, so a reset acts only on clock edges. Keep both clocks
-running while a reset is low, and hold it low for three or more edges of its
-clock.
+running while a reset is low, and hold each reset low for at least three
+edges of its own clock, at power-up too. The specification requires this,
+because after a shorter ``cfg_rst_n`` pulse the core side of the register
+port can leave reset while the ``cfg_clk`` side still holds a request from
+power-up.
 
 After ``core_rst_n`` rises, ``op_stall`` stays high until the core domain
 has left reset. Present the first bundle at an edge at which ``op_stall`` is

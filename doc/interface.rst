@@ -174,7 +174,9 @@ Resets
 synchronized in its own domain (``core_rst_n`` by three flip-flops,
 ``cfg_rst_n`` by two), so the edge at which a reset takes effect, and the
 edge at which it ends, are known at the pins only to within one clock edge.
-The specification gives the edge counts.
+The specification gives the edge counts. Hold each reset low for at least
+three edges of its own clock, with both clocks running, at power-up as at
+any later reset.
 
 ``op_stall`` rises one edge before the core domain's reset takes effect and
 falls one edge after the domain has left reset, so no bundle is accepted at

@@ -352,6 +352,14 @@ first two form the synchronizer, and the third gives the domain's reset one
 edge after the second, so that the stall can rise from a synchronized stage
 before the reset takes effect.
 
+Each reset input must be held low for at least three edges of its own
+clock, with both clocks running. The ``cfg_clk`` side of the register-port
+handshake is then reset before the core side leaves its reset, whatever
+state the flip-flops powered up in. After a shorter pulse on ``cfg_rst_n``
+the core side can leave reset while the ``cfg_clk`` side still holds a
+request from power-up, so the core serves an access that nobody made, and
+``cfg_ack`` can rise for a request before that request was seen.
+
 Counting edges of ``core_clk`` from the first edge e1 that samples
 ``core_rst_n`` low, the stall register is set at edge e1+2 from the second
 stage, so ``op_stall`` is high at edge e1+3 and later, and the domain's reset

@@ -186,6 +186,34 @@ module exu_tb;
       $display("ERROR further mismatches are counted only");
   endfunction
 
+  // Hold the bench's resets to the specification's width: each reset input
+  // must be sampled low by at least three edges of its own clock, so that
+  // the cfg_clk side of the handshake is reset before the core side leaves
+  // its reset, whatever state the flops powered up in.
+  localparam int RESET_MIN_EDGES = 3;
+  int core_reset_low_edges = 0;
+  int cfg_reset_low_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      core_reset_low_edges++;
+    else if (core_reset_low_edges > 0) begin
+      if (core_reset_low_edges < RESET_MIN_EDGES)
+        fail($sformatf("core_rst_n was low at only %0d core_clk edges", core_reset_low_edges));
+      core_reset_low_edges = 0;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n === 1'b0)
+      cfg_reset_low_edges++;
+    else if (cfg_reset_low_edges > 0) begin
+      if (cfg_reset_low_edges < RESET_MIN_EDGES)
+        fail($sformatf("cfg_rst_n was low at only %0d cfg_clk edges", cfg_reset_low_edges));
+      cfg_reset_low_edges = 0;
+    end
+  end
+
   // Clocks, started once the run options are known
   task automatic run_clocks();
     core_clk = 1'b0;
@@ -579,7 +607,8 @@ module exu_tb;
       core_rst_n = 1'b1;
       core_rise_edge = cyc + 1;
       model.core_reset_rise(cyc + 1);
-      @(posedge cfg_clk);
+      repeat (RESET_MIN_EDGES)
+        @(posedge cfg_clk);
       #(7.1);
       cfg_rst_n = 1'b1;
       cfg_rise_edge = ccyc + 1;
