@@ -16,6 +16,7 @@ SLVT_LIMIT_PCT = 28
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 -include flow/loops.mk
 -include flow/views.mk
 
@@ -24,8 +25,9 @@ PLACED_DEF ?= $(BUILD)/flow/placed.def
 PLACED_NETLIST ?= $(BUILD)/flow/placed.v
 
 # Checks that CI runs, in order, and the steps that each needs
-CHECK_STEPS = tools synth bench place equiv-place early floorplan-check
+CHECK_STEPS = tools synth bench eco-bench place equiv-place early floorplan-check
 CHECK_NEEDS_synth = tools
+CHECK_NEEDS_eco-bench = tools
 CHECK_NEEDS_place = synth
 CHECK_NEEDS_equiv-place = place
 CHECK_NEEDS_early = place
@@ -36,7 +38,7 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: loops
 .PHONY: all synth cell-mix equiv equiv-synth equiv-place bench early early-synth check signoff FORCE
 
-all: synth equiv layout
+all: synth equiv layout eco
 
 # Refresh the digest $@ of the files $(1) and the words $(2), touching it only when either changes
 define digest
@@ -127,6 +129,8 @@ signoff: all
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	test $$status -eq 0
 
 FORCE:

@@ -214,7 +214,8 @@ v is rounded and saturated to 16 bits:
   is set if it was clipped.
 
 ``rd`` receives {t3, t2, t1, t0}, lane 0 in bits [15:0]. The convergent
-rounding revision replaces the first step by round half to even.
+rounding revision replaces the first step by round half to even (see
+"Revisions").
 
 Latencies and program rules
 ---------------------------
@@ -794,3 +795,56 @@ every 21.6 um that current gave 2.96% on VDD, within the limit by 0.04%, so
 the upper straps were halved in pitch. The routed block measures 2.02% on VDD
 (14.1 mV) and 1.80% on VSS, with the worst point in the macro row. These
 figures rest on the macro's typical-only view.
+
+Revisions
+---------
+
+The block is delivered in two revisions with the same ports, pipeline,
+latencies and program rules. They differ only in the rounding step of MAC
+write-back.
+
+=========================  ==================  ================================  ==========================
+revision                   rounding            RTL                               sign-off configuration
+=========================  ==================  ================================  ==========================
+base                       round half up       ``rtl/``                          ``signoff/exu.toml``
+convergent rounding (ECO)  round half to even  ``rtl/`` with ``eco/rtl.patch``   ``signoff/exu_eco.toml``
+=========================  ==================  ================================  ==========================
+
+Write a lane v as v = q * 2^15 + r, with q = floor(v / 2^15) and
+0 <= r < 2^15. The base gives t = q + 1 when r >= 2^14 and t = q otherwise.
+The ECO revision gives t = q + 1 when r > 2^14, or when r = 2^14 and q is
+odd, and t = q otherwise, so an exact tie always ends on an even t. Both then
+saturate t as above. The results differ only for an exact tie with q even,
+where the ECO result is one less. The saturation flag is the same in both
+revisions, because the two bounds are reached from q = 32767 and
+q = -32769, which are odd and round the same way in both.
+
+The table gives v in units of the result's LSB (2^15).
+
+==================  =============  ==============================
+v / 2^15            base           ECO revision
+==================  =============  ==============================
+2.5                 3              2
+3.5                 4              4
+-2.5                -2             -2
+-3.5                -3             -4
+0.5                 1              0
+-0.5                0              0
+2.5 + 2^-15         3              3
+2.5 - 2^-15         2              2
+32766.5             32767          32766
+32767.5             32767, flag    32767, flag
+-32767.5            -32767         -32768
+-32768.5            -32768         -32768
+==================  =============  ==============================
+
+The ports see the change only through write-back data, that is through later
+reads of ``rd`` on ``op0_data`` operands, ``st_data`` and ``br_`` results.
+Everything else, including every latency and the saturation flag, is the
+same. The ECO revision is built from the base's routed database by a
+scripted change that adds the sticky bit of each lane (an OR of the 14 bits
+below the half bit, selected by the read set) and moves the rounding logic's
+half-bit loads onto the new round-up signal. ``make views`` writes each
+revision's hand-off views to a folder of its own under ``build/views/``
+(``base`` and ``eco``), so you select a revision by taking its folder.
+

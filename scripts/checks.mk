@@ -8,6 +8,7 @@ FINAL_SPEF ?= $(BUILD)/flow/final.spef
 SCAN_REPORT ?= $(BUILD)/flow/reports/scan_chains.rpt
 CHECK_OUT ?= $(BUILD)/checks
 CHECK_CORNERS ?= slow fast
+CHECK_DESIGN ?= design.json
 OWN_CHECKS = scan-sim x-check clock-report cell-report
 
 # Simulation hook, which takes the simulator from SIM
@@ -30,7 +31,7 @@ scan-sim: $(FINAL_NETLIST)
 
 # No control output unknown after reset, on the RTL and the final netlist
 x-check: $(FINAL_NETLIST)
-	@SIM=$(SIM) tclsh scripts/x_check.tcl $(FINAL_NETLIST) $(CHECK_OUT)/x-check $(SIMULATE)
+	@SIM=$(SIM) CHECK_DESIGN=$(CHECK_DESIGN) tclsh scripts/x_check.tcl $(FINAL_NETLIST) $(CHECK_OUT)/x-check $(SIMULATE)
 
 # Clock arrival at each corner, with the flow's extracted parasitics
 clock-report: $(FINAL_DB)

@@ -10,7 +10,11 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set testbench $root/tests/x_after_reset_tb.sv
 set macro_model $root/models/fakeregfile_64x64.v
 set gate_model $root/models/ICGx1_ASAP7_75t_R.v
-foreach file [list $netlist $testbench $macro_model $gate_model $root/design.json] {
+set design $root/design.json
+if {[info exists ::env(CHECK_DESIGN)]} {
+    set design [file join $root $::env(CHECK_DESIGN)]
+}
+foreach file [list $netlist $testbench $macro_model $gate_model $design] {
     if {![file readable $file]} {
         puts "FAIL: $file is missing"
         exit 1
@@ -19,7 +23,7 @@ foreach file [list $netlist $testbench $macro_model $gate_model $root/design.jso
 file mkdir $work
 
 # Take the RTL files from the design description
-set handle [open $root/design.json]
+set handle [open $design]
 set rtl [lmap file [dict get [json::json2dict [read $handle]] files] {file join $root $file}]
 close $handle
 
