@@ -1,5 +1,5 @@
 name,figure,value
-exu,bench_cycles,4552
+exu,bench_cycles,4592
 exu,bench_macs_per_cycle,8
 exu,bench_sb_ops_per_cycle,1
 exu,bench_stall_rate,0
@@ -11,8 +11,26 @@ exu,exceptions,14
 exu,hold_slack_ns,0.007558
 exu,max_delays_ns,1.01725
 exu,period_ns,1.01725
-exu,power_mw,91.7765
+exu,power_mw,91.6891
 exu,setup_slack_ns,0.0571
 exu,synth_cells,29029
 exu,timed_endpoints,23326
 exu,wire_length_um,419375
+exu_eco,bench_cycles,4592
+exu_eco,bench_macs_per_cycle,8
+exu_eco,bench_sb_ops_per_cycle,1
+exu_eco,bench_stall_rate,0
+exu_eco,cell_area_um2,5570.89
+exu_eco,core_area_um2,13585.2
+exu_eco,die_area_um2,14671.1
+exu_eco,eco_cells_changed,44
+exu_eco,excepted_endpoints,704
+exu_eco,exceptions,14
+exu_eco,hold_slack_ns,0.006985
+exu_eco,max_delays_ns,1.01725
+exu_eco,period_ns,1.01725
+exu_eco,power_mw,91.6962
+exu_eco,setup_slack_ns,0.057086
+exu_eco,synth_cells,29113
+exu_eco,timed_endpoints,23326
+exu_eco,wire_length_um,419918
