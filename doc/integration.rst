@@ -11,8 +11,10 @@ Liberty models, or flat from its netlist and parasitics.
 
 Unless a figure names another source, it comes from the whole sign-off run
 r15 of the base revision, which ended in SIGNOFF PASS. It ran on the layout
-of r14 (see runs/) and gave the same figures. The views of the base revision
-are made from that layout.
+of r14 (see runs/) and gave the same figures, as did r16 on the same layout,
+whose longer power-up reset in the testbench moved the workload's power
+from 91.8 to 91.7 mW. The views of the base revision are made from that
+layout.
 
 Views
 -----
@@ -268,8 +270,8 @@ VSS    1.80% (12.6 mV)       1.20% (8.4 mV)
 =====  ====================  =================
 
 Both worst points lie at the macro ``u_regfile.u_ram_st_even.u_macro``.
-The sustained workload draws 91.8 mW at TT (about 131 mA at 0.7 V), of which
-the ten macros draw 79.4 mW and leakage 1.3 mW.
+The sustained workload draws 91.7 mW at TT in r16 (about 131 mA at
+0.7 V), of which the ten macros draw 79.4 mW and leakage 1.3 mW.
 
 Figures on the macro's typical view
 -----------------------------------
@@ -291,25 +293,31 @@ Revisions
 ---------
 
 The two revisions differ only in the rounding of MAC write-back. Their
-macros, pins and clock tree are the same, so one floorplan serves both.
-Compare the two abstracts' pins before you switch.
+macros, pins and clock tree are the same, so one floorplan serves both. The
+views of each revision are in a folder of its own, so you switch revisions
+by taking the other folder.
 
 ========  =========================  ==================================
 revision  rounding of write-back     views made from
 ========  =========================  ==================================
 base      round half up              ``build/flow`` (the r14 layout)
-eco       round half to even         ``build/eco/flow``
+eco       round half to even         ``build/eco/flow`` (the e4 layout)
 ========  =========================  ==================================
 
-=====================================  ====================  ===============
+=====================================  ====================  ====================
 figure                                 base                  eco
-=====================================  ====================  ===============
-sign-off run and verdict               r15, SIGNOFF PASS     see runs/
-setup slack, functional mode at SS     +57.1 ps              see runs/
-hold slack, worst mode and corner      +7.6 ps (FF)          see runs/
-``core_clk`` mean arrival at SS        249.8 ps              see runs/
-port register spread at SS             12.3 ps               see runs/
-power, workload at TT                  91.8 mW               see runs/
-IR drop, VDD and VSS                   2.02% and 1.80%       see runs/
-placed cells                           36,606                see runs/
-=====================================  ====================  ===============
+=====================================  ====================  ====================
+sign-off run and verdict               r16, SIGNOFF PASS     e4, SIGNOFF PASS
+setup slack, functional mode at SS     +57.1 ps              +57.1 ps
+hold slack, worst mode and corner      +7.6 ps (FF)          +7.0 ps (FF)
+``core_clk`` mean arrival at SS        249.8 ps              249.8 ps
+port register spread at SS             12.3 ps               12.3 ps
+power, workload at TT                  91.7 mW               91.7 mW
+IR drop, VDD and VSS                   2.02% and 1.80%       2.02% and 1.80%
+placed cells                           36,606                36,650
+=====================================  ====================  ====================
+
+The ECO revision keeps the base's ports, pins, pin order, outline,
+placement and clock tree, which its sign-off checks against the base's
+layout, so the two abstracts have the same pins and one floorplan serves
+both. Its timing models differ from the base's only inside the block.
