@@ -29,3 +29,31 @@ r12   slew repair with the enable      sign-off, part  --        --        --   
 r13   three-flop core reset RTL        sign-off        +57.1     0         +7.6       0         0      5,566 um2     `r06 to r13 <r06_signoff.rst>`_
 r14   the same layout, recorded        sign-off PASS   +57.1     0         +7.6       0         0      5,566 um2     `r06 to r13 <r06_signoff.rst>`_
 ====  ===============================  ==============  ========  ========  =========  ========  =====  ============  ==========================
+
+Runs after the base's sign-off
+------------------------------
+
+From r15 on, the layout of the base is the one signed off in r14, and each
+row says what the run decided.
+
+=====  ======================================  =====================  ==============================================
+run    change or purpose                       result                 record
+=====  ======================================  =====================  ==============================================
+r15    the updated locked limits (planned      SIGNOFF PASS,          this table; the bench was edited during the run
+       size 60,000, die-area goal)             recorded
+L1     direct form of both loops, placed       placed slack of both   `Loop closure <loop_closure.rst>`_
+                                               loops, trace equal
+e1     first rounding ECO                      FAIL (``equiv``)       `Convergent-rounding ECO <eco.rst>`_
+e2     ECO with each lane's polarity           FAIL (``frozen``),     `Convergent-rounding ECO <eco.rst>`_
+                                               stopped
+e3     ECO fed to the half bit's multiplexer   FAIL (``gatesim``:     `Convergent-rounding ECO <eco.rst>`_, design
+                                               a bench fault)         review T1
+e4     e3's layout, bench with the reset       SIGNOFF PASS,          `Convergent-rounding ECO <eco.rst>`_
+       width fix                               recorded
+r16    the base with the bench of e4           SIGNOFF PASS,          this table
+                                               recorded
+d1-dN  the DRC deck on further windows         0 violations in        `DRC coverage <drc.rst>`_
+                                               every draw
+b1-b2  the release bars on both revisions      SIGNOFF PASS on both   `Release bars <release.rst>`_
+c1     ``make signoff`` from a clean checkout  see the record         `Release bars <release.rst>`_
+=====  ======================================  =====================  ==============================================

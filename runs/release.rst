@@ -1,0 +1,26 @@
+Release bars
+============
+
+``signoff run CONFIG --release`` applies the release bars, under which
+nothing may be open. Neither configuration has a pending list, so every
+check has to pass.
+
+=====  ==================================================  ==========================================
+run    command                                             result
+=====  ==================================================  ==========================================
+b1     ``signoff run signoff/exu.toml -j 8 --release``     SIGNOFF PASS, 29 checks passed, antenna,
+                                                           frozen, rebuilt, levels and faults not
+                                                           applicable, record within 2% of r16
+b2     ``signoff run signoff/exu_eco.toml -j 8             SIGNOFF PASS, 30 checks passed, antenna,
+       --release``                                         rebuilt, levels and faults not
+                                                           applicable, record within 2% of e4
+c1     ``make signoff`` from a clean checkout, with an     started on the release commit; its result
+       empty build folder                                  is added when it ends
+=====  ==================================================  ==========================================
+
+Both release runs ran the same checks as the whole sign-off, on the same 36
+of 153 DRC windows as the default draw. The release bars found nothing open,
+so no item is left to the release notes. What the runs do not judge is listed
+in the README under "Open or not done": the DRC windows that no draw reached
+(see the DRC coverage record), the two surviving mutants, the macro's
+typical-only view and the RVT leakage swap that was not done.

@@ -13,34 +13,42 @@ block is one flat level, `exu`, in ASAP7 at 983.04 MHz at the SS corner.
 
 ## Targets and results
 
-The figures are from the whole sign-off run r14 (see runs/), which gave
-SIGNOFF PASS on the RTL of commit c7fc351 and the flow of commit 647a24c,
-unless the last column says otherwise. r13, the run before it on the same
-layout, gave the same figures.
+This is release 1.0 of the block. It comes in two revisions with the same
+ports, pipeline and floorplan: the base, which rounds MAC write-back half up,
+and the convergent-rounding ECO revision, which rounds half to even and is
+built from the base's routed database by a scripted ECO. The base figures
+are from the whole sign-off run r16 and the ECO figures from e4 (see
+runs/). Both ended in SIGNOFF PASS, on the RTL of commit c7fc351, the
+layout flow of commit 647a24c, the testbench of commit 9d0a3c0 and the ECO
+of commit 1c0ec03, and are recorded in commit 76639e7. The release bars
+(`--release`) passed on both revisions in runs b1 and b2 on the same
+layouts, and `make signoff` from a clean checkout is run c1 in
+runs/release.rst.
 
-| target | specification | measured | source |
+| target | specification | base (r16) | ECO revision (e4) |
 |---|---|---|---|
-| core_clk period at SS | 1.01725 ns | 1.01725 ns | r14 |
-| setup slack, func / shift at SS | >= 0 | +57.1 ps / +380.8 ps | r14 |
-| setup slack, func at TT / FF | >= 0 | +326.9 ps / +360.3 ps | r14 |
-| hold slack, func and shift at SS / TT / FF | >= 0 | +17.4 / +11.9 / +7.6 ps | r14 |
-| port-register clock skew | within 30 ps of the mean | 12.3 ps | r14 |
-| clock latency and skew of core_clk at SS | | 250 ps, 33 ps | r14 |
-| macro clock lead at SS / FF | about 50 / 30 ps | 50.7 / 28.9 ps | r14 |
-| cells | about 50,000 (estimate) | 29,029 synthesized, 36,606 placed | r14 |
-| cell area, utilization | 50% at start | 5,566 um2, 58.9% final | r14 |
-| core size | near 2:1 | 164.4 x 82.6 um | r14 |
-| SLVT share of cells | at most 28% | 0.9% | r14, own check |
-| MACs per cycle (workload) | at least 7.9 | 8.0 | bench |
-| shift/branch ops per cycle (workload) | at least 0.98 | 1.0 | bench |
-| power, workload at TT | | 91.8 mW (macros 79.4 mW) | r14 |
-| static IR drop per rail | at most 3% | 2.02% VDD, 1.80% VSS | r14 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | r14 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 19 of 20 | bench runs |
-| signal routing layers | M1 to M7 | M2 to M7 used | r14 |
+| core_clk period at SS | 1.01725 ns | met | met |
+| setup slack, func / shift at SS | >= 0 | +57.1 ps / +380.8 ps | +57.1 ps / +380.8 ps |
+| setup slack, func at TT / FF | >= 0 | +326.9 ps / +360.3 ps | +327.4 ps / +360.0 ps |
+| hold slack, worst mode, at SS / TT / FF | >= 0 | +17.4 / +11.9 / +7.6 ps | +17.4 / +12.0 / +7.0 ps |
+| port-register clock skew | within 30 ps of the mean | 12.3 ps | 12.3 ps |
+| clock latency and skew of core_clk at SS | | 250 ps, 33 ps | 250 ps, 33 ps |
+| cells | at most 1.5 times the planned 60,000 | 29,029 synthesized, 36,606 placed | 29,113 synthesized, 36,650 placed |
+| die area | at most 14,700 um2 | 14,671 um2 (168.75 x 86.94 um) | the same outline |
+| cell area, utilization | 50% at start | 5,566 um2, 58.9% | 5,571 um2, 59.0% |
+| SLVT share of cells (own check) | at most 28% | 0.9% | 0.9% |
+| ECO cells added plus moved | at most 1% of 36,606 (366) | | 44 added, 0 moved |
+| MACs per cycle (workload) | at least 7.9 | 8.0 | 8.0 |
+| shift/branch ops per cycle (workload) | at least 0.98 | 1.0 | 1.0 |
+| power, workload at TT | | 91.7 mW (macros 79.4 mW) | 91.7 mW (macros 79.4 mW) |
+| static IR drop per rail | at most 3% | 2.02% VDD, 1.80% VSS | 2.02% VDD, 1.80% VSS |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 0 violations, LVS pass |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 19 of 20 |
+| signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 |
 
-Short excerpts of the sign-off report and of the project's own checks are in
-`runs/signoff_excerpt.txt`, and the recorded figures in `runs/signoff.csv`.
+Short excerpts of both sign-off reports and of the project's own checks are
+in `runs/signoff_excerpt.txt`, and the recorded figures in
+`runs/signoff.csv`.
 
 ## Build and test
 
@@ -48,17 +56,21 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the testbench through the sign-off command (`lock`, `design`,
-`bench`, `coverage` and `mutants`), synthesis, the layout flow through
-placement, the equivalence of the placed netlist with the RTL, the early
-sign-off on the placed layout and the floorplan and scan check. `make`
-rebuilds every result from the committed files, `make layout` takes the block
-to GDS (about 5 minutes at 4 threads), and `make signoff` runs the whole
-sign-off and the project's own checks (scan shift through every chain, a
-four-state check that no control output is unknown after reset, clock
-arrival at SS and FF, and the cell mix). `make loops` reports the slack of
-the adder and accumulate loops. Results go to `build/`, which you can make a
-link to a cache folder.
+It runs the testbench of each revision through the sign-off command
+(`lock`, `design`, `bench`, `coverage` and `mutants`), synthesis, the layout
+flow through placement, the equivalence of the placed netlist with the RTL,
+the early sign-off on the placed layout and the floorplan and scan check.
+
+`make` rebuilds every result from the committed files: synthesis, the layout
+of the base (`make layout`, about 5 minutes at 4 threads) and the ECO
+revision on it (`make eco`). `make signoff` signs off both revisions with
+the sign-off command and runs the project's own checks on both layouts (scan
+shift through every chain, a four-state check that no control output is
+unknown after reset, clock arrival at SS and FF, and the cell mix). `make
+views` writes the hand-off views of both revisions to `build/views/`, and
+`make loops`, `make loops-direct` and `make eco-report` give the figures of
+the loop-closure and ECO records. Results go to `build/`, which you can make
+a link to a cache folder.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
@@ -69,24 +81,41 @@ read from `$FLOW_HOME/platforms/asap7` at run time.
 ## Status
 
 The RTL is frozen (see the north-edge bit order in the interface
-description). The base revision is signed off: the whole sign-off run r14
-ended in SIGNOFF PASS (28 checks passed, five not applicable), and the
-project's own checks passed 4 of 4. `signoff/pending` holds one row of the
-project's own: the locked planned size of 100,000 cells is twice the
-statement of work's estimate of about 50,000, which the size check passes
-under either figure.
+description), and both revisions are signed off. Closed in this release:
+
+- The locked limits (planned size 60,000 cells, die area at most
+  14,700 um2) are the project's, and both sign-offs pass them.
+- The loop-closure record gives each loop's placed slack before and after
+  its restructuring, and the direct form's workload trace equals the frozen
+  RTL's (runs/loop_closure.rst).
+- The ECO revision is built from the routed base by `make eco` and signed
+  off against a [frozen] table with 44 cells added and none moved
+  (runs/eco.rst).
+- A reset shorter than three clock edges could let the register port serve
+  a request left from power-up. The specification now requires three edges
+  and the testbench checks it (design review, case T1).
+- The hand-off views build and read back for both revisions, and
+  doc/integration.rst tells chip integration how to use the block.
 
 Open or not done:
 
-- The convergent-rounding ECO revision is not started.
+- DRC: each sign-off run checks 36 of the die's 153 windows. Further draws
+  with other seeds have checked 110 windows of the base so far, with no
+  violation, and the rest have not been checked (runs/drc.rst).
+- Two mutants survive in both revisions (runs/mutants.rst): an inverted
+  accumulator-set select, which no output can show, and a cancellation
+  compare of a MAC write whose effect a search of bundle mixes found
+  unobservable, not proved.
 - Leakage recovery by an RVT swap after routing is not done (leakage is
-  1.3 mW of 91.8 mW).
-- Two mutants survive (runs/mutants.rst): an inverted accumulator-set select,
-  which no output can show, and a cancellation compare of a MAC write whose
-  effect an exhaustive search of bundle mixes found unobservable, not proved.
+  1.3 mW of 91.7 mW).
+- The ECO used no spare cell: no spare of a needed function lay within
+  20 um of the new cells, and the rounding logic sits next to the
+  accumulators rather than in the room that the floorplan kept for it.
 - The RTL's write-latency assertions fire when a run starts from a random
   state before reset has acted. The sign-off bench starts from its default
-  state and is not affected.
+  state, and the gate-level runs from random states pass.
+- The direct form of the loops was placed only, not routed, and is not
+  proved equivalent to the frozen RTL.
 - `MULTIPLIERS` = 4 is not built; the rule for such a build is in the
   specification.
 - Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -95,7 +124,9 @@ Open or not done:
 
 ## Documents
 
-- [Specification](doc/specification.rst): behaviour, pipeline, floorplan and derived sizes
+- [Specification](doc/specification.rst): behaviour, pipeline, floorplan, derived sizes and the two revisions
 - [Interface](doc/interface.rst): ports, register map, north-edge bit order and the outcome where requests meet
+- [Integration notes](doc/integration.rst): pins, clocks, budgets, resets, scan, supplies and views for chip integration
 - [Design review](doc/design_review.rst): failing cases and the test that covers each
-- [Runs](runs/README.rst): the table of runs, the loop-closure record and the run records
+- [Runs](runs/README.rst): the table of runs, the loop-closure, ECO, DRC and release records
+- [Tools](tools/README.rst): the tools, their versions and which step each runs
