@@ -22,8 +22,9 @@ runs/). Both ended in SIGNOFF PASS, on the RTL of commit c7fc351, the
 layout flow of commit 647a24c, the testbench of commit 9d0a3c0 and the ECO
 of commit 1c0ec03, and are recorded in commit 76639e7. The release bars
 (`--release`) passed on both revisions in runs b1 and b2 on the same
-layouts, and `make signoff` from a clean checkout is run c1 in
-runs/release.rst.
+layouts. `make signoff` from a clean checkout of commit 720be0e (run c1)
+rebuilt both layouts bit for bit, gave SIGNOFF PASS on both revisions and
+passed the project's own checks 4 of 4 on each (runs/release.rst).
 
 | target | specification | base (r16) | ECO revision (e4) |
 |---|---|---|---|
