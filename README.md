@@ -100,9 +100,11 @@ description), and both revisions are signed off. Closed in this release:
 
 Open or not done:
 
-- DRC: each sign-off run checks 36 of the die's 153 windows. Further draws
-  with other seeds have checked 110 windows of the base so far, with no
-  violation, and the rest have not been checked (runs/drc.rst).
+- DRC: each sign-off run checks 36 of the die's 153 windows. Eleven draws
+  checked 118 windows of the base and seven draws 108 of the ECO revision,
+  including all ten that hold its new cells, with no violation. The other
+  35 windows, most of them in the macro row, were not checked
+  (runs/drc.rst).
 - Two mutants survive in both revisions (runs/mutants.rst): an inverted
   accumulator-set select, which no output can show, and a cancellation
   compare of a MAC write whose effect a search of bundle mixes found
