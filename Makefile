@@ -17,8 +17,9 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
--include flow/loops.mk
--include flow/views.mk
+include tests/mutants.mk
+include flow/loops.mk
+include flow/views.mk
 
 # Results of the flow that the checks read
 PLACED_DEF ?= $(BUILD)/flow/placed.def
