@@ -76,7 +76,8 @@ a link to a cache folder.
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst), together with OpenROAD,
-KLayout, ImageMagick, Verilator and Tcl with tcllib. The ASAP7 platform is
+KLayout, ImageMagick, Verilator and Tcl with tcllib, and SymbiYosys for
+`make mutant-proofs`. The ASAP7 platform is
 read from `$FLOW_HOME/platforms/asap7` at run time.
 
 ## Status
@@ -105,10 +106,15 @@ Open or not done:
   including all ten that hold its new cells, with no violation. The other
   35 windows, most of them in the macro row, were not checked
   (runs/drc.rst).
-- Two mutants survive in both revisions (runs/mutants.rst): an inverted
-  accumulator-set select, which no output can show, and a cancellation
-  compare of a MAC write whose effect a search of bundle mixes found
-  unobservable, not proved.
+- Two mutants survive the bench in both revisions (runs/mutants.rst).
+  Mutant 23, a MAC write at edge 8 that an adder result no longer cancels,
+  can only show under a program that breaks program rule 2; a property
+  proof shows that the RTL never reaches the state in which it differs when
+  the rule is kept (`make mutant-proofs`). The step from that property to
+  equal ports rests on reading the mutated netlist. Mutant 97, the
+  accumulator sets swapped, cannot be seen at any output, but the
+  equivalence check gave no answer in four setups, so it stays listed
+  without a proof.
 - Leakage recovery by an RVT swap after routing is not done (leakage is
   1.3 mW of 91.7 mW).
 - The ECO used no spare cell: no spare of a needed function lay within
