@@ -19,14 +19,14 @@ Results
 ==============  ==============================  ===============  ================================
 layout          draws (seed)                    violations       markers of the stock classes
 ==============  ==============================  ===============  ================================
-base            default (r16), 1 to 10          0 in each draw   29,566 to 35,417 a draw
+base            default (r16), 1 to 12          0 in each draw   29,566 to 35,417 a draw
 ECO revision    default (e4), 1, 2, 3, 5, 8, 9  0 in each draw   29,582 to 33,861 a draw
 ==============  ==============================  ===============  ================================
 
 No marker outside the stock classes was found, so nothing needed a fix in
 the flow and no further sign-off run followed.
 
-The eleven base draws reached 118 of the 153 windows, and the seven ECO
+The thirteen base draws reached 120 of the 153 windows, and the seven ECO
 draws 108. In the map below, row 8 is the north edge and column 0 the west
 edge. A ``#`` marks a window that some base draw checked, and a ``.`` one
 that none did.
@@ -34,12 +34,12 @@ that none did.
 ::
 
     8  .....##########..
-    7  .##.############.
+    7  .###############.
     6  #################
     5  ###############.#
     4  ###############.#
     3  #################
-    2  ##.######.####.##
+    2  ##.######.#######
     1  #...###.#..##...#
     0  ..#.#...##....##.
        01234567890123456
@@ -53,5 +53,5 @@ The ECO's new cells lie in ten windows (0,5 1,4 1,7 2,7 14,6 14,7 15,7
 16,4 16,5 16,6, as column,row). The ECO draws reached all ten: the
 default draw three of them, and the seeds 1, 2, 3, 5, 8 and 9 the other
 seven. Those seeds were chosen because the base draws with them had held
-those windows. The 35 windows of the base that no draw reached were not
+those windows. The 33 windows of the base that no draw reached were not
 checked by the deck.

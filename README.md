@@ -101,10 +101,10 @@ description), and both revisions are signed off. Closed in this release:
 
 Open or not done:
 
-- DRC: each sign-off run checks 36 of the die's 153 windows. Eleven draws
-  checked 118 windows of the base and seven draws 108 of the ECO revision,
-  including all ten that hold its new cells, with no violation. The other
-  35 windows, most of them in the macro row, were not checked
+- DRC: each sign-off run checks 36 of the die's 153 windows. Thirteen
+  draws checked 120 windows of the base and seven draws 108 of the ECO
+  revision, including all ten that hold its new cells, with no violation.
+  The other 33 windows, most of them in the macro row, were not checked
   (runs/drc.rst).
 - Two mutants survive the bench in both revisions (runs/mutants.rst).
   Mutant 23, a MAC write at edge 8 that an adder result no longer cancels,
