@@ -130,7 +130,7 @@ case                               claim                         result         
                                    ``+test=bypass``              as expected
 ``mac_set_inverted``               mutant 97 equal to the RTL    undecided, no relation between the         1,311 s
                                                                  registers found (budget 1,800 s)
-``mac_write_kept_past_add``        mutant 23 equal to the RTL    undecided, no relation found (budget       given up
+``mac_write_kept_past_add``        mutant 23 equal to the RTL    undecided, no relation found (budget       1,335 s
                                    behind the filter             1,800 s)
 (no case)                          the RTL equal to its own      equivalent                                 13 s
                                    synthesized netlist
@@ -154,7 +154,10 @@ The longest run for mutant 97 (budget 4,800 s on three threads, kept in
 3,187 s. Its report lists 629 compare points that differ when registers are
 paired by name or behaviour, names the write-back data register of MAC stage
 7 and the set register of cycle 6 as suspects, and finds no run in which the
-designs differ. The last lines of these logs are kept with the tool notes.
+designs differ. The undecided run for mutant 23 behind the filter reports
+that some of its runs made paired registers differ with no port showing it,
+and gives no trace. The property proof covers every run from a reset behind
+the filter. The last lines of these logs are kept with the tool notes.
 
 An earlier form of the property, which claimed that an adder result to the
 MAC's register from the fourth bundle after it never meets the write at stage
