@@ -117,11 +117,11 @@ after it while the write is due at edge 7.
 =================================  ============================  =========================================  ========
 case                               claim                         result                                     wall
 =================================  ============================  =========================================  ========
-``overtake``, task filtered        mutant 23's state is never    proved, PDR, output proved in frame 19     58 s
+``overtake``, task filtered        mutant 23's state is never    proved, PDR, output proved in frame 21     128 s
                                    reached behind the filter     (1016 latches, 936 inputs)
-``overtake``, task unfiltered      the same without the filter   refuted at step 45, as expected            28 s
-``overtake``, late_beside_adder    reach case                    refuted at step 39, as expected            217 s
-``overtake``, adder_beside_due     reach case                    refuted at step 35, as expected            145 s
+``overtake``, task unfiltered      the same without the filter   refuted at step 37, as expected            30 s
+``overtake``, late_beside_adder    reach case                    refuted at step 45, as expected            373 s
+``overtake``, adder_beside_due     reach case                    refuted at step 33, as expected            182 s
 ``mac_write_kept_past_add_``       mutant 23 equal to the RTL    not equivalent, as expected                145 s
 ``unfiltered``                     without the filter
 ``next_multiply_on_cmac``          mutant 108, killed by         not equivalent, as expected                46 s
@@ -145,8 +145,8 @@ netlist (``build/mutants-proof/unmutated``), and shows that the setup itself
 closes. The filtered task
 ends with these lines::
 
-    engine_0: Proved output 0 in frame 19.
-    engine_0: Property proved.  Time =    39.43 sec
+    engine_0: Proved output 0 in frame 21.
+    engine_0: Property proved.  Time =   105.76 sec
     summary: engine_0 (abc pdr) returned PASS
 
 The longest run for mutant 97 (budget 4,800 s on three threads, kept in
