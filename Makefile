@@ -20,19 +20,26 @@ include eco/eco.mk
 include tests/mutants.mk
 include flow/loops.mk
 include flow/views.mk
+include grade/grade.mk
 
 # Results of the flow that the checks read
 PLACED_DEF ?= $(BUILD)/flow/placed.def
 PLACED_NETLIST ?= $(BUILD)/flow/placed.v
 
-# Checks that CI runs, in order, and the steps that each needs
-CHECK_STEPS = tools synth bench eco-bench place equiv-place early floorplan-check
+# Checks that CI runs: two lanes side by side, each in order, and the steps that each step needs
+CHECK_LANES = base grade
+CHECK_STEPS_base = tools synth bench eco-bench place equiv-place early floorplan-check
+CHECK_STEPS_grade = grade-synth grade-place grade-equiv-place grade-early grade-floorplan-check
 CHECK_NEEDS_synth = tools
 CHECK_NEEDS_eco-bench = tools
 CHECK_NEEDS_place = synth
 CHECK_NEEDS_equiv-place = place
 CHECK_NEEDS_early = place
 CHECK_NEEDS_floorplan-check = place
+CHECK_NEEDS_grade-place = grade-synth
+CHECK_NEEDS_grade-equiv-place = grade-place
+CHECK_NEEDS_grade-early = grade-place
+CHECK_NEEDS_grade-floorplan-check = grade-place
 BENCH_CHECKS = lock,design,bench,coverage,mutants
 
 
@@ -103,12 +110,12 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
-# Run every CI step, go on past a failure, and skip a step whose prerequisite failed
-check_plan = $(foreach step,$(CHECK_STEPS),$(step):$(CHECK_NEEDS_$(step)))
+# Run the steps of one lane, go on past a failure, and skip a step whose prerequisite failed
+check_plan = $(foreach step,$(CHECK_STEPS_$(1)),$(step):$(CHECK_NEEDS_$(step)))
 
-check:
+check-lane-%:
 	@passed=0; failed=0; broken=" "; begin=$$(date +%s); \
-	for entry in $(check_plan); do \
+	for entry in $(call check_plan,$*); do \
 		step=$${entry%%:*}; need=$${entry#*:}; start=$$(date +%s); \
 		if [ -n "$$need" ] && [ -z "$${broken##* $$need *}" ]; then \
 			echo "== $$step: FAILED, not run because $$need failed"; \
@@ -120,6 +127,23 @@ check:
 		else \
 			echo "== $$step: FAILED in $$(( $$(date +%s) - start )) s"; failed=$$((failed + 1)); broken="$$broken$$step "; \
 		fi; \
+	done; \
+	echo "== lane $* took $$(( $$(date +%s) - begin )) s"; \
+	echo "lane $*: $$passed passed, $$failed failed"
+
+# Run the lanes side by side, show each lane's log, and count every step
+check:
+	@mkdir -p $(BUILD)
+	@begin=$$(date +%s); \
+	for lane in $(CHECK_LANES); do \
+		$(MAKE) --no-print-directory check-lane-$$lane > $(BUILD)/check-$$lane.log 2>&1 & \
+	done; wait; \
+	passed=0; failed=0; \
+	for lane in $(CHECK_LANES); do \
+		cat $(BUILD)/check-$$lane.log; \
+		tally=$$(sed -n "s/^lane $$lane: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p" $(BUILD)/check-$$lane.log); \
+		if [ -z "$$tally" ]; then echo "== lane $$lane: stopped without a count"; tally="0 1"; fi; \
+		set -- $$tally; passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
 	done; \
 	echo "== checks took $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \

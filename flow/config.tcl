@@ -54,6 +54,8 @@ set route_adjustment 0.25
 
 # Floorplan
 set core_utilization 0.50
+# Core width and height in um, where a grade keeps a released outline; empty sizes the core from the netlist
+set core_size {}
 set core_aspect 2.0
 set core_margin 2.16
 set site_name asap7sc7p5t
@@ -143,4 +145,9 @@ set slvt_limit_pct 28
 set fill_cells {}
 foreach vt $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# A speed grade's settings, which replace some of the above
+foreach settings_file [setting_from_env FLOW_SETTINGS {}] {
+  source $settings_file
 }

@@ -25,9 +25,14 @@ foreach library [[ord::get_db] getLibs] {
 }
 set row_height [dbu_to_um [$site getHeight]]
 set site_width [dbu_to_um [$site getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {[llength $core_size] == 2} {
+  # A grade that takes the place of a released layout keeps its core
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [expr {ceil(sqrt($core_area / $core_aspect) / (2 * $row_height)) * 2 * $row_height}]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
@@ -101,12 +106,14 @@ foreach {x0 x1} $mouths {
 }
 
 # Leave room above the macro row for the rounding ECO
-lassign $eco_region west east south north
-set eco_box [list \
-  [expr {$core_margin + $west * $core_width}] [expr {$macro_top + $halo_y + $south * $core_height}] \
-  [expr {$core_margin + $east * $core_width}] [expr {$macro_top + $halo_y + $north * $core_height}]]
-create_blockage -region $eco_box -max_density $eco_max_density
-puts "rounding ECO area [format {%.2f %.2f %.2f %.2f} {*}$eco_box] at $eco_max_density% density"
+if {[llength $eco_region] == 4} {
+  lassign $eco_region west east south north
+  set eco_box [list \
+    [expr {$core_margin + $west * $core_width}] [expr {$macro_top + $halo_y + $south * $core_height}] \
+    [expr {$core_margin + $east * $core_width}] [expr {$macro_top + $halo_y + $north * $core_height}]]
+  create_blockage -region $eco_box -max_density $eco_max_density
+  puts "rounding ECO area [format {%.2f %.2f %.2f %.2f} {*}$eco_box] at $eco_max_density% density"
+}
 
 # Insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -12,6 +12,8 @@ export FLOW_NETLIST = $(SYNTH_NETLIST)
 export FLOW_SDC = $(FUNC_SDC) $(SHIFT_SDC)
 export FLOW_RESULTS = $(FLOW_OUT)
 export FLOW_CTS_OPTIONS = $(PNR_CTS_OPTIONS)
+# A speed grade's settings file, read after flow/config.tcl; none for the 983.04 MHz revisions
+export FLOW_SETTINGS ?=
 
 # Run one stage script ($(1)) and keep its log
 define flow_stage
@@ -27,7 +29,7 @@ endef
 # the tool's version and options. The stamps hold the digests.
 FLOW_STAMPS = $(FLOW_OUT)/stamps
 FLOW_WORDS = $(PNR_VERSION) $(PNR_FLAGS) $(PNR_CTS_OPTIONS)
-FLOW_SHARED = $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_SHARED = $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SETTINGS)
 
 $(FLOW_STAMPS)/setup.sha256: $(SYNTH_NETLIST) FORCE
 	$(call digest,$(FLOW_DIR)/setup.tcl $(FLOW_SHARED) $(SYNTH_NETLIST),$(FLOW_WORDS) $(SYNTH_NETLIST))
