@@ -146,43 +146,60 @@ result keep-outs [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "halos of $macro_halo um, rows clear, $mouths channel mouths blocked"}]
 
 # Rounding ECO area: lower density and the spares
-set eco_box [regexp -inline {PARTIAL \S+ RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text]
-set problems {}
-if {$eco_box eq ""} {
-  lappend problems "no density limit in the floorplan"
+if {[llength $eco_region] == 4} {
+  set eco_box [regexp -inline {PARTIAL \S+ RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text]
+  set problems {}
+  if {$eco_box eq ""} {
+    lappend problems "no density limit in the floorplan"
+  } else {
+    lassign $eco_box -> eco_x0 eco_y0 eco_x1 eco_y1
+    set eco_cells 0.0
+    set all_cells 0.0
+    set spares 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![$inst isCore]} {
+        continue
+      }
+      set all_cells [expr {$all_cells + [um2 $box]}]
+      set inside [box_inside $box $eco_x0 $eco_y0 $eco_x1 $eco_y1]
+      if {$inside} {
+        set eco_cells [expr {$eco_cells + [um2 $box]}]
+      }
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+        if {!$inside} {
+          lappend problems "[$inst getName] lies outside the area"
+        }
+      }
+    }
+    set eco_density [expr {$eco_cells / ([dbu_to_um [expr {$eco_x1 - $eco_x0}]] * [dbu_to_um [expr {$eco_y1 - $eco_y0}]])}]
+    set density [expr {$all_cells / ([um2 $core] - 2 * [llength $target_pairs] * [um2 [[lindex [macro_instances] 0] getBBox]])}]
+    if {$eco_density >= $density} {
+      lappend problems [format "density %.0f%% is not below the core's %.0f%%" [expr {100 * $eco_density}] [expr {100 * $density}]]
+    }
+    if {$spares == 0} {
+      lappend problems "no spare cells"
+    }
+  }
+  result eco-area [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "%.0f%% dense against %.0f%% in the core, %d spare and tie cells" [expr {100 * $eco_density}] [expr {100 * $density}] $spares]}]
 } else {
-  lassign $eco_box -> eco_x0 eco_y0 eco_x1 eco_y1
-  set eco_cells 0.0
-  set all_cells 0.0
-  set spares 0
+  # Spares spread by group: every group placed, flops among them
+  set groups [dict create]
+  set flops 0
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![$inst isCore]} {
-      continue
-    }
-    set all_cells [expr {$all_cells + [um2 $box]}]
-    set inside [box_inside $box $eco_x0 $eco_y0 $eco_x1 $eco_y1]
-    if {$inside} {
-      set eco_cells [expr {$eco_cells + [um2 $box]}]
-    }
-    if {[string match spare_* [$inst getName]]} {
-      incr spares
-      if {!$inside} {
-        lappend problems "[$inst getName] lies outside the area"
+    if {[regexp {^spare_(?!tie_)(.+?)_[A-Z]} [$inst getName] -> group]} {
+      dict incr groups $group
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr flops
       }
     }
   }
-  set eco_density [expr {$eco_cells / ([dbu_to_um [expr {$eco_x1 - $eco_x0}]] * [dbu_to_um [expr {$eco_y1 - $eco_y0}]])}]
-  set density [expr {$all_cells / ([um2 $core] - 2 * [llength $target_pairs] * [um2 [[lindex [macro_instances] 0] getBBox]])}]
-  if {$eco_density >= $density} {
-    lappend problems [format "density %.0f%% is not below the core's %.0f%%" [expr {100 * $eco_density}] [expr {100 * $density}]]
-  }
-  if {$spares == 0} {
-    lappend problems "no spare cells"
-  }
+  set expected [expr {[llength $spare_groups] / 3}]
+  result spares [expr {[dict size $groups] == $expected && $flops > 0}] \
+    "[tcl::mathop::+ 0 {*}[dict values $groups]] spare cells, $flops of them flops, in [dict size $groups] of $expected groups"
 }
-result eco-area [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : [format "%.0f%% dense against %.0f%% in the core, %d spare and tie cells" [expr {100 * $eco_density}] [expr {100 * $density}] $spares]}]
 
 # Pins: sides, layers and order
 foreach {edge target} [list north $target_north west $target_west] {
@@ -250,9 +267,10 @@ result layers [expr {[llength $outside] == 0 && $signal_layer_max eq [lindex $ta
 puts "tracing scan chains"
 set domain [dict create]
 set gate [dict create]
+# Spare flops hold no state until a change connects them, and stay off the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop $inst]} {
+  if {[is_flop $inst] && ![string match spare_* [$inst getName]]} {
     lassign [clock_source [$inst findITerm CLK]] port gated
     dict set domain [$inst getName] $port
     dict set gate [$inst getName] $gated

@@ -6,6 +6,89 @@ open_stage 4_scan
 set block [ord::get_db_block]
 check_constraints_cover
 
+# Surround the placed centre of each group's registers with its spares.
+# Gate inputs are tied low and the gates kept; spare flops take the clock
+# and stay free, because the tree builder stops on a kept sink.
+proc place_spare_groups {groups} {
+  global spare_tie_cell spare_pitch spare_tie_fanout
+  set block [ord::get_db_block]
+  set tie_master [[ord::get_db] findMaster $spare_tie_cell]
+  set clock_net [[$block findBTerm core_clk] getNet]
+  set total 0
+  foreach {group anchors kinds} $groups {
+    set cells [get_cells -quiet $anchors]
+    if {[llength $cells] == 0} {
+      fail "spare group $group: no cells match $anchors"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach cell $cells {
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $cells]}]
+    set centre_y [expr {$sum_y / [llength $cells]}]
+
+    # Create the cells and tie their inputs, a tie cell for each few pins
+    set spares {}
+    set tie_pins $spare_tie_fanout
+    set ties 0
+    foreach {master_name count} $kinds {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        fail "spare group $group: no cell $master_name"
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        set spare [odb::dbInst_create $block $master spare_${group}_${master_name}_$index]
+        foreach iterm [$spare getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[$iterm isClocked]} {
+            $iterm connect $clock_net
+            continue
+          }
+          if {$tie_pins == $spare_tie_fanout} {
+            set tie [odb::dbInst_create $block $tie_master spare_tie_${group}_$ties]
+            set tie_net [odb::dbNet_create $block spare_low_${group}_$ties]
+            [$tie findITerm L] connect $tie_net
+            lappend spares $tie
+            incr ties
+            set tie_pins 0
+          }
+          $iterm connect $tie_net
+          incr tie_pins
+        }
+        lappend spares $spare
+      }
+    }
+
+    # Lay them out on a square grid around the centre
+    set columns [expr {int(ceil(sqrt([llength $spares])))}]
+    set pitch [um $spare_pitch]
+    foreach spare $spares index [lsearch -all $spares *] {
+      set x [expr {$centre_x + (($index % $columns) - ($columns - 1) / 2.0) * $pitch}]
+      set y [expr {$centre_y + (($index / $columns) - ($columns - 1) / 2.0) * $pitch}]
+      $spare setLocation [expr {round($x)}] [expr {round($y)}]
+      $spare setPlacementStatus PLACED
+      if {![string match SDF* [[$spare getMaster] getName]]} {
+        $spare setDoNotTouch 1
+      }
+    }
+    incr total [llength $spares]
+    puts [format "spares %-14s %3d cells and ties around (%.1f, %.1f) um" $group [llength $spares] \
+      [dbu_to_um $centre_x] [dbu_to_um $centre_y]]
+  }
+  global_connect
+  foreach net [$block getNets] {
+    if {[string match spare_low_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "$total spare and tie cells in [expr {[llength $groups] / 3}] groups"
+}
+
 # Give every constant input its own tie cell beside it. The macros' write
 # masks are held high on 640 pins, which one tie cell could reach only
 # through a tree of buffers.
@@ -64,60 +147,64 @@ dict for {key members} $tiles {
 global_connect
 puts "scan enable: [dict size $columns] column and [dict size $tiles] tile buffers to $pins pins"
 
-# Take out the rounding ECO area's density limit, which the legalizer
-# would read as a blockage over the taps
-set eco_box {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    set box [$blockage getBBox]
-    set eco_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-  }
-}
-if {$eco_box eq ""} {
-  fail "no rounding ECO area in the floorplan"
-}
-lassign $eco_box eco_x0 eco_y0 eco_x1 eco_y1
-set eco_cells 0.0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isCore] && [box_inside $box $eco_x0 $eco_y0 $eco_x1 $eco_y1]} {
-    set eco_cells [expr {$eco_cells + double([box_width $box]) * [box_height $box]}]
-  }
-}
-puts [format "rounding ECO area at %.0f%% density" \
-  [expr {100 * $eco_cells / (double($eco_x1 - $eco_x0) * ($eco_y1 - $eco_y0))}]]
-
-# Add spares, inputs tied low, spread over the rounding ECO area
-set spares {}
-dict for {master_name count} $spare_cells {
-  set master [[ord::get_db] findMaster $master_name]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie_cell] spare_tie_$master_name]
-  set tie_net [odb::dbNet_create $block spare_low_$master_name]
-  [$tie findITerm L] connect $tie_net
-  lappend spares $tie
-  for {set index 0} {$index < $count} {incr index} {
-    set spare [odb::dbInst_create $block $master spare_${master_name}_$index]
-    foreach iterm [$spare getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $tie_net
-      }
+if {[llength $eco_region] == 4} {
+  # Take out the rounding ECO area's density limit, which the legalizer
+  # would read as a blockage over the taps
+  set eco_box {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      set box [$blockage getBBox]
+      set eco_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
     }
-    lappend spares $spare
   }
+  if {$eco_box eq ""} {
+    fail "no rounding ECO area in the floorplan"
+  }
+  lassign $eco_box eco_x0 eco_y0 eco_x1 eco_y1
+  set eco_cells 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isCore] && [box_inside $box $eco_x0 $eco_y0 $eco_x1 $eco_y1]} {
+      set eco_cells [expr {$eco_cells + double([box_width $box]) * [box_height $box]}]
+    }
+  }
+  puts [format "rounding ECO area at %.0f%% density" \
+    [expr {100 * $eco_cells / (double($eco_x1 - $eco_x0) * ($eco_y1 - $eco_y0))}]]
+
+  # Add spares, inputs tied low, spread over the rounding ECO area
+  set spares {}
+  dict for {master_name count} $spare_cells {
+    set master [[ord::get_db] findMaster $master_name]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie_cell] spare_tie_$master_name]
+    set tie_net [odb::dbNet_create $block spare_low_$master_name]
+    [$tie findITerm L] connect $tie_net
+    lappend spares $tie
+    for {set index 0} {$index < $count} {incr index} {
+      set spare [odb::dbInst_create $block $master spare_${master_name}_$index]
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend spares $spare
+    }
+  }
+  set columns [expr {int(ceil(sqrt([llength $spares] * ($eco_x1 - $eco_x0) / double($eco_y1 - $eco_y0))))}]
+  set rows [expr {int(ceil([llength $spares] / double($columns)))}]
+  foreach spare $spares index [lsearch -all $spares *] {
+    set x [expr {$eco_x0 + (($index % $columns) + 0.5) * ($eco_x1 - $eco_x0) / $columns}]
+    set y [expr {$eco_y0 + (($index / $columns) + 0.5) * ($eco_y1 - $eco_y0) / $rows}]
+    $spare setLocation [expr {round($x)}] [expr {round($y)}]
+    $spare setPlacementStatus PLACED
+  }
+  global_connect
+  set_dont_touch [get_cells spare_*]
+  set_dont_touch [get_nets spare_low_*]
+  puts "[llength $spares] spare and tie cells in the rounding ECO area"
+} else {
+  place_spare_groups $spare_groups
 }
-set columns [expr {int(ceil(sqrt([llength $spares] * ($eco_x1 - $eco_x0) / double($eco_y1 - $eco_y0))))}]
-set rows [expr {int(ceil([llength $spares] / double($columns)))}]
-foreach spare $spares index [lsearch -all $spares *] {
-  set x [expr {$eco_x0 + (($index % $columns) + 0.5) * ($eco_x1 - $eco_x0) / $columns}]
-  set y [expr {$eco_y0 + (($index / $columns) + 0.5) * ($eco_y1 - $eco_y0) / $rows}]
-  $spare setLocation [expr {round($x)}] [expr {round($y)}]
-  $spare setPlacementStatus PLACED
-}
-global_connect
-set_dont_touch [get_cells spare_*]
-set_dont_touch [get_nets spare_low_*]
-puts "[llength $spares] spare and tie cells in the rounding ECO area"
 
 # Put a buffer on every port that switches, and repair slew, capacitance
 # and fanout, then legalize. The scan enable's case analysis is lifted for

@@ -1,0 +1,29 @@
+# Layout settings of the 1105.92 MHz grade
+
+# Floorplan
+# The grade keeps the base's outline, so that it takes the same place in the parent.
+set core_size {164.43 82.62}
+
+# Spares
+# Late changes land by the accumulators and write-back of each lane, at the
+# operand selects and in the register port, so the spares are spread there
+# in place of the base's rounding ECO room.
+set eco_region {}
+set spare_pitch 3.0
+set spare_tie_fanout 24
+set lane_spares {
+  NAND2x2_ASAP7_75t_R 3 NOR2x2_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 3 XOR2x2_ASAP7_75t_R 2
+  AO21x2_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+set select_spares {
+  NAND2x2_ASAP7_75t_R 2 NOR2x2_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 XOR2x2_ASAP7_75t_R 1
+  AO21x2_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+}
+set spare_groups {}
+foreach lane {0 1 2 3} {
+  lappend spare_groups lane$lane "u_mac_slot.g_lane\\\[$lane\\\].u_lane.accumulator*" $lane_spares
+}
+lappend spare_groups mac_operands {u_mac_slot.opa* u_mac_slot.opb*} $select_spares
+lappend spare_groups sb_operands {u_sb_slot.opa* u_sb_slot.opb*} $select_spares
+lappend spare_groups regport {u_regport.*} $select_spares
