@@ -15,6 +15,9 @@ PNR_FLAGS = -no_init -no_splash -exit -threads 4
 PNR_CTS_OPTIONS = -max_skew 25
 
 PNR_VERSION := $(shell $(PNR) -version 2>&1 | head -1)
+# Time each input of a gate on its own, as the sign-off's timer does; by
+# default the layout tool takes the inputs that carry one signal as switching together
+PNR_SINGLE_INPUTS = set_joint_inputs 0
 
 # Simulation
 SIM = poppy
