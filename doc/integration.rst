@@ -21,8 +21,9 @@ Views
 
 ``make views`` builds the views of every revision under
 ``build/views/REVISION/``, and ``make views-base`` or ``make views-eco`` builds
-one. The revisions are listed in ``VIEWS_REVISIONS`` (default ``base eco``).
-Every revision has the same file names.
+one. The revisions are listed in ``VIEWS_REVISIONS`` (default ``base eco
+exu_1106``; the views of the 1105.92 MHz grade ``exu_1106`` build once its
+layout and its sign-off run exist). Every revision has the same file names.
 
 ==================  ==============================================================
 file                contents
@@ -37,13 +38,13 @@ file                contents
 ``exu_FF.lib``      timing model at FF (0.77 V, 0 C)
 ``exu.v``           the routed netlist, with tap and fill cells
 ``exu.spef``        the parasitics of the routed layout
-``exu_func.sdc``    the constraints of the functional mode
-``exu_shift.sdc``   the constraints of the scan shift mode
+``exu_func.sdc``    the constraints of the functional mode, stand-alone
+``exu_shift.sdc``   the constraints of the scan shift mode, stand-alone
 ``readback.txt``    each view read back once, with the command and its result
 ==================  ==============================================================
 
 Each timing model is written in a layout session that loads that corner's
-libraries alone, from the functional constraints without their
+libraries alone, from the revision's ``exu_func.sdc`` without its
 ``set_driving_cell`` line, so that no driving cell is counted into the arcs.
 The models therefore describe the functional mode (``scan_en`` at 0). They
 include the 5% derate on cells and wires and the 10% derate on the macro that
@@ -55,15 +56,72 @@ M9 is left out of the abstract's obstructions. The block has nothing on M9
 but its supply straps, so you may route or strap on M9 between them. M8
 carries the block's own grid and stays blocked.
 
-The mode constraints name the block's ports and leaf pins only. They source
-``/opt/signoff/sdc.tcl`` of the sign-off command, whose ``at_mean_arrival``
-picks the register clock pin at the mean clock arrival as the reference of
-every port delay. If you time the block flat without that command, set the
-references by hand from the figures under "Clocks".
+Constraints
+~~~~~~~~~~~
+
+The two SDC files stand alone: they source no other file and name only the
+block's ports and its own leaf pins, so you read them as they are, with the
+netlist and the SPEF or with the models. Every port delay counts from the
+clock's arrival at one register clock pin of the block, given in the file as
+its reference pin, for example in the base revision's ``exu_func.sdc``::
+
+    set core {-clock core_clk -reference_pin {u_wsteer.g_bank[0].g_entry[15].entry_data_q[53]$_DFF_P_/CLK}}
+    set cfg {-clock cfg_clk -reference_pin {u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK}}
+    set_input_delay {*}$core -max 410 $op_inputs
+
+The block's own constraints, from which these are written, take that
+reference from the sign-off command's ``at_mean_arrival``, which picks the
+register clock pin nearest the mean clock arrival of all the block's
+registers. ``make views`` evaluated it on each revision's routed layout with
+its SPEF, at SS, TT and FF at once, so the pin is the one nearest the mean at
+all three corners, and wrote the pin into the file in place of the call,
+with a comment that says where it came from. The chosen pins see their
+clock within 0.05 ps of the mean at every corner.
+
+========  ===================================================================
+revision  reference pins
+========  ===================================================================
+base      ``core_clk``: ``u_wsteer.g_bank[0].g_entry[15].entry_data_q[53]$_DFF_P_/CLK``
+
+          ``cfg_clk``: ``u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK``
+eco       ``core_clk``: ``u_mac_slot.g_lane[0].u_lane.accumulator1[37]$_SDFF_PP0_/CLK``
+
+          ``cfg_clk``: ``u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK``
+========  ===================================================================
+
+The sign-off timed each corner in a session of its own, so it took the
+register nearest the mean at that corner, another pin at each. On the
+sign-off's own parasitics at SS, the base revision's pins see the clock
+0.01 ps (``core_clk``) and 0.03 ps (``cfg_clk``) from the mean, and within
+0.07 ps of the pins that the sign-off took, so a port's slack moves by less
+than 0.1 ps. Because the reference is a pin inside the block, the port
+budgets follow the clock latency that your tree gives the block, as
+described under "Port budgets".
+
+Read-back
+~~~~~~~~~
+
+``make views`` reads every view back once with the tool that uses it. Each
+mode's SDC is read with the netlist and the SPEF at SS in a layout session
+that has not sourced the sign-off command's file, and the read-back fails if
+the SDC sources any file, defines ``at_mean_arrival``, or names a reference
+pin that no port delay counts from as read. Its worst setup and hold slack
+are then compared with those of the sign-off run of the same layout, r16 for
+the base and e4 for the ECO revision, whose report must name the revision's
+``final.def`` with the same digest. The sign-off extracts its own parasitics
+and times the inputs of a gate one by one, so the read-back times the mode
+once more in that way on the sign-off's parasitics, and fails unless both
+slacks are within 1 ps of the sign-off's. They came within 0.1 ps in both
+modes of both revisions. An SDC with its references dropped lands 110 ps off
+in setup and 214 ps in hold, and fails.
+
+Timed on ``exu.spef`` instead, the functional mode at SS has 49.5 ps setup
+and 18.1 ps hold slack with the inputs one by one (48.9 and 18.1 ps with the
+layout tool's default, which times inputs that carry one signal as switching
+together). The setup slack is 7.6 ps under the sign-off's, because
+``exu.spef`` is the layout tool's extraction, not the sign-off's.
 
 The read-back of the base revision (``make views-base``) gave these results.
-The worst setup and hold slack are the layout tool's own figures on the
-read-back netlist at SS, not sign-off figures.
 
 =========  =========================================================================
 view       result
@@ -73,6 +131,11 @@ LEF        366 pins on the north edge on M5, 96 on the west edge on M4, VDD and 
 Liberty    all 462 signal pins of the abstract in each model, and the clock-to-output
            delays and the clocks' period and pulse-width checks fall from SS to TT
            to FF
+SDC        both modes read without the sign-off command's file, 916 of 916 port
+           delays against the two reference pins; on the sign-off's parasitics
+           the functional mode at SS has +57.00 ps setup and +17.40 ps hold slack
+           (r16: +57.10 and +17.38 ps), the scan shift mode +380.84 and +17.40 ps
+           (r16: +380.84 and +17.38 ps)
 netlist    213,628 instances linked, every loaded net annotated from the SPEF,
            functional mode at SS with +48.9 ps setup and +18.1 ps hold slack
 GDS        one top cell ``exu``, 168.750 x 86.940 um

@@ -11,15 +11,17 @@ proc fail {message} {
   exit 1
 }
 
-# Read the cells and the macro at one process corner (SS, TT or FF)
-proc read_corner_libraries {process} {
+# Read the cells and the macro at one process corner (SS, TT or FF), into
+# the timing corner of that name when the session has several
+proc read_corner_libraries {process {corner ""}} {
   global platform_dir vt_tags cell_lib_patterns macro_lib
+  set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach vt $vt_tags {
     foreach pattern $cell_lib_patterns {
-      read_liberty $platform_dir/lib/NLDM/[format $pattern $vt $process]
+      read_liberty {*}$options $platform_dir/lib/NLDM/[format $pattern $vt $process]
     }
   }
-  read_liberty $macro_lib
+  read_liberty {*}$options $macro_lib
 }
 
 proc read_physical_libraries {} {

@@ -1,14 +1,43 @@
 Hand-off views
 ==============
 
-``make views`` built the views of both revisions from the layouts of r14 (base)
-and e4 (ECO), and read each back once with the tool that uses it. The
-commands are those of ``flow/views.mk``, with the layout tool written as
-``$(PNR) $(PNR_FLAGS)``; the result lines are copied from
-``build/views/REVISION/readback.txt``. No view is committed.
+The views of both revisions were built from the layouts that sign-off run
+r16 (base) and e4 (ECO) signed off, in ``build/flow`` and
+``build/eco/flow`` as rebuilt bit for bit by ``make all`` (same
+``final.def`` digests as in the two sign-off reports), and each was read back
+once with the tool that uses it. The commands are those of
+``flow/views.mk``, with the layout tool written as ``$(PNR) $(PNR_FLAGS)``;
+the result lines are copied from ``build/views/REVISION/readback.txt``. No
+view is committed.
+
+The figures come from one run of::
+
+    make -o build/flow/final.odb -o build/flow/final.def -o build/flow/final.v \
+         -o build/flow/final.gds -o build/eco/flow/final.odb -o build/eco/flow/final.def \
+         -o build/eco/flow/final.v -o build/eco/flow/final.spef -o build/eco/flow/final.gds \
+         views-base views-eco
+
+on 21 December 2026 at 05:25 UTC, with ``build/views/base`` and
+``build/views/eco`` removed before. The ``-o`` options keep make from remaking the
+layouts: at the time ``flow/floorplan.tcl`` and ``flow/place.tcl`` had been
+edited for the speed grade after the layouts were built, and a plain ``make
+views`` would have redone the base's floorplan and placement. ``make -n``
+with these options lists no layout step, only the view steps.
+
+Each mode's SDC (``exu_func.sdc``, ``exu_shift.sdc``) is written by
+``flow/views_resolve_sdc.tcl`` with the port delays' reference resolved to
+the block's own register clock pins, and sources no file. The ``sdc:``,
+``netlist:`` and ``signoff:`` lines are its read-back in a session without
+``/opt/signoff/sdc.tcl``: the references in force, the layout tool's own
+timing on ``exu.spef``, the timing with the inputs of a gate one by one as the
+sign-off's timer takes them, on ``exu.spef`` and on the sign-off's
+parasitics, and the comparison with the sign-off's worst slack at SS, which
+fails the read-back beyond 1 ps.
 
 Base revision
 -------------
+
+Sign-off figures of r16, ``build/signoff-r16/report.json``.
 
 ::
 
@@ -30,15 +59,23 @@ Base revision
     liberty: cfg_clk to cfg_wdata[0] (setup): SS 51.2, TT 30.3, FF 21.6 ps
     liberty: cfg_clk to cfg_wdata[0] (hold): SS 1.1, TT 5.8, FF 9.2 ps
     liberty: exu_SS.lib, exu_TT.lib and exu_FF.lib read, clock-to-output, period and pulse width fall from SS to TT to FF
-    $ VIEWS_DB=build/flow VIEWS_OUT=build/views/base VIEWS_SDC=build/views/base/exu_func.sdc $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    $ VIEWS_DB=build/flow VIEWS_OUT=build/views/base VIEWS_SDC=build/views/base/exu_func.sdc VIEWS_SIGNOFF=build/signoff-r16/report.json VIEWS_SIGNOFF_RUN=r16 VIEWS_SLACK_TOLERANCE=1.0 $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    sdc: exu_func.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].g_entry[15].entry_data_q[53]$_DFF_P_/CLK (762)
     netlist: 213628 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack 48.9 ps, hold slack 18.1 ps
-    $ VIEWS_DB=build/flow VIEWS_OUT=build/views/base VIEWS_SDC=build/views/base/exu_shift.sdc $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    signoff: exu_func.sdc at SS with inputs one by one, on exu.spef: setup slack 49.5 ps, hold slack 18.1 ps; on the parasitics of sign-off r16: setup slack 57.00 ps, hold slack 17.40 ps
+    signoff: sign-off r16 (build/signoff-r16/report.json, PASS), func at SS: setup slack 57.10 ps, hold slack 17.38 ps; read-back on its parasitics -0.10 and +0.01 ps from it, within 1.0 ps
+    $ VIEWS_DB=build/flow VIEWS_OUT=build/views/base VIEWS_SDC=build/views/base/exu_shift.sdc VIEWS_SIGNOFF=build/signoff-r16/report.json VIEWS_SIGNOFF_RUN=r16 VIEWS_SLACK_TOLERANCE=1.0 $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    sdc: exu_shift.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].g_entry[15].entry_data_q[53]$_DFF_P_/CLK (762)
     netlist: 213628 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 356.0 ps, hold slack 18.1 ps
+    signoff: exu_shift.sdc at SS with inputs one by one, on exu.spef: setup slack 367.2 ps, hold slack 18.1 ps; on the parasitics of sign-off r16: setup slack 380.84 ps, hold slack 17.40 ps
+    signoff: sign-off r16 (build/signoff-r16/report.json, PASS), shift at SS: setup slack 380.84 ps, hold slack 17.38 ps; read-back on its parasitics +0.00 and +0.01 ps from it, within 1.0 ps
     $ $(VIEWS_PYTHON) -c "$(VIEWS_GDS_READ)" build/views/base/exu.gds
     gds: top cell exu, 168.750 x 86.940 um, 171 cells, 43 layers
 
 ECO revision
 ------------
+
+Sign-off figures of e4, ``build/signoff-eco-e4/report.json``.
 
 ::
 
@@ -60,13 +97,51 @@ ECO revision
     liberty: cfg_clk to cfg_wdata[0] (setup): SS 51.2, TT 30.3, FF 21.6 ps
     liberty: cfg_clk to cfg_wdata[0] (hold): SS 1.1, TT 5.8, FF 9.2 ps
     liberty: exu_SS.lib, exu_TT.lib and exu_FF.lib read, clock-to-output, period and pulse width fall from SS to TT to FF
-    $ VIEWS_DB=build/eco/flow VIEWS_OUT=build/views/eco VIEWS_SDC=build/views/eco/exu_func.sdc $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    $ VIEWS_DB=build/eco/flow VIEWS_OUT=build/views/eco VIEWS_SDC=build/views/eco/exu_func.sdc VIEWS_SIGNOFF=build/signoff-eco-e4/report.json VIEWS_SIGNOFF_RUN=e4 VIEWS_SLACK_TOLERANCE=1.0 $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    sdc: exu_func.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_mac_slot.g_lane[0].u_lane.accumulator1[37]$_SDFF_PP0_/CLK (762), u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK (154)
     netlist: 213525 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack 48.9 ps, hold slack 18.1 ps
-    $ VIEWS_DB=build/eco/flow VIEWS_OUT=build/views/eco VIEWS_SDC=build/views/eco/exu_shift.sdc $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    signoff: exu_func.sdc at SS with inputs one by one, on exu.spef: setup slack 49.5 ps, hold slack 18.1 ps; on the parasitics of sign-off e4: setup slack 56.99 ps, hold slack 17.42 ps
+    signoff: sign-off e4 (build/signoff-eco-e4/report.json, PASS), func at SS: setup slack 57.09 ps, hold slack 17.41 ps; read-back on its parasitics -0.10 and +0.01 ps from it, within 1.0 ps
+    $ VIEWS_DB=build/eco/flow VIEWS_OUT=build/views/eco VIEWS_SDC=build/views/eco/exu_shift.sdc VIEWS_SIGNOFF=build/signoff-eco-e4/report.json VIEWS_SIGNOFF_RUN=e4 VIEWS_SLACK_TOLERANCE=1.0 $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    sdc: exu_shift.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_mac_slot.g_lane[0].u_lane.accumulator1[37]$_SDFF_PP0_/CLK (762), u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK (154)
     netlist: 213525 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 356.0 ps, hold slack 18.1 ps
+    signoff: exu_shift.sdc at SS with inputs one by one, on exu.spef: setup slack 367.2 ps, hold slack 18.1 ps; on the parasitics of sign-off e4: setup slack 380.85 ps, hold slack 17.42 ps
+    signoff: sign-off e4 (build/signoff-eco-e4/report.json, PASS), shift at SS: setup slack 380.84 ps, hold slack 17.41 ps; read-back on its parasitics +0.00 and +0.01 ps from it, within 1.0 ps
     $ $(VIEWS_PYTHON) -c "$(VIEWS_GDS_READ)" build/views/eco/exu.gds
     gds: top cell exu, 168.750 x 86.940 um, 173 cells, 43 layers
 
 The FF model gives FF delays and the SS model SS delays, so each model was
-written with its own corner alone. The netlist slack is the layout tool's
-own figure on the read-back netlist and parasitics, not a sign-off figure.
+written with its own corner alone. The models are the same as those written
+from the committed constraints: the ``liberty:`` lines are unchanged from the
+previous record, and the base's ``exu_SS.lib`` is the same file byte for
+byte.
+
+On the sign-off's parasitics, with the inputs of a gate one by one, the
+read-back's worst slacks lie within 0.10 ps of the sign-off's in both modes of
+both revisions. With the layout tool's default, which times inputs that carry
+one signal as switching together, the worst shift setup path (from
+``u_regport.cfg_addr_q[2]`` to ``u_regport.macops_q[11]``, bound by
+``set_max_delay``) has 10.9 ps more delay at the ``OA332x1`` gate
+``_34322_`` before the 5% derate, and 11.4 ps less slack than the sign-off
+gives it. On ``exu.spef``, the layout tool's extraction, the setup
+slack is 7.6 ps (functional) and 13.6 ps (shift) under the sign-off's.
+
+A failed read-back
+------------------
+
+With the two references dropped from the base's ``exu_func.sdc``
+(``set core {-clock core_clk}`` and ``set cfg {-clock cfg_clk}``), the
+read-back fails::
+
+    $ VIEWS_DB=build/flow VIEWS_OUT=build/views/base VIEWS_SDC=/tmp/bad/exu_func.sdc VIEWS_SIGNOFF=build/signoff-r16/report.json VIEWS_SIGNOFF_RUN=r16 VIEWS_SLACK_TOLERANCE=1.0 $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
+    sdc: exu_func.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 0 of its 916 port delays count from a reference pin
+    netlist: 213628 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack -68.6 ps, hold slack -200.9 ps
+    signoff: exu_func.sdc at SS with inputs one by one, on exu.spef: setup slack -68.6 ps, hold slack -200.6 ps; on the parasitics of sign-off r16: setup slack -52.41 ps, hold slack -196.86 ps
+    signoff: sign-off r16 (build/signoff-r16/report.json, PASS), func at SS: setup slack 57.10 ps, hold slack 17.38 ps; read-back on its parasitics -109.51 and -214.25 ps from it, outside 1.0 ps
+    FAIL: exu_func.sdc times the layout of sign-off r16 -109.5 ps in setup and -214.2 ps in hold away from the sign-off, more than 1.0 ps
+
+The session ends with status 1, and in ``make views-base`` (run on a copy of
+the base's views with that SDC) the read-back recipe stops with
+``make: *** [flow/views.mk:133: .../readback.txt] Error 1`` and writes no
+``readback.txt``. The committed ``constraints/exu_func.sdc`` read the same
+way stops at once with ``FAIL: exu_func.sdc sources /opt/signoff/sdc.tcl``.
