@@ -46,7 +46,7 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: loops
 .PHONY: all synth cell-mix equiv equiv-synth equiv-place bench early early-synth check signoff FORCE
 
-all: synth equiv layout eco
+all: synth equiv layout eco grade-synth grade-equiv grade-layout
 
 # Refresh the digest $@ of the files $(1) and the words $(2), touching it only when either changes
 define digest
@@ -156,6 +156,8 @@ signoff: all
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(GRADE_CONFIG) -j 8 --out $(BUILD)/signoff-$(GRADE) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	test $$status -eq 0
 
 FORCE:

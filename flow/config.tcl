@@ -138,6 +138,7 @@ set slew_margin 10
 # Keep a few ps of hold in hand for the parent's flat timing, which read
 # hold inside blocks 4 to 6 ps worse than the blocks' own
 set route_hold_margin 5
+set route_setup_margin 0
 set route_end_iteration 64
 set slvt_limit_pct 28
 

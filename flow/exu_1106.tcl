@@ -27,3 +27,11 @@ foreach lane {0 1 2 3} {
 lappend spare_groups mac_operands {u_mac_slot.opa* u_mac_slot.opb*} $select_spares
 lappend spare_groups sb_operands {u_sb_slot.opa* u_sb_slot.opb*} $select_spares
 lappend spare_groups regport {u_regport.*} $select_spares
+
+# Repair margins
+# The register-port counters, the MAC write-back through the bypass and the
+# adder into the MAC operands lead at sign-off (+23 ps at SS on the second
+# run), so repair after routing keeps 25 ps in hand there, which puts
+# faster cells on those paths alone. Hold at FF was +6.4 ps.
+set route_setup_margin 25
+set route_hold_margin 8

@@ -13,7 +13,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
 read_constraints [lindex $sdc_files 0]
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
