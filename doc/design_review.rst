@@ -8,7 +8,8 @@ wrong result, a write is lost or a limit is broken, and medium where
 throughput or sign-off margin suffers. Cases R1 to R8 come from a first
 reading and S1 to S5 from a second reading of the revised architecture. T1
 was found later, by the sign-off's gate-level runs from random power-up
-states. The tests are runs of the testbench, chosen with ``+test=NAME``.
+states. U1 to U3 come from the review of release 1.0's implementation, and
+are covered in release 1.1. The tests are runs of the testbench, chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -160,4 +161,39 @@ states. The tests are runs of the testbench, chosen with ``+test=NAME``.
        unchanged.
      - Every run (the testbench's reset-width check), and the gate-level
        runs from random starts
-
+   * - U1
+     - The rounding ECO of release 1.0 changed logic next to the
+       accumulators, but all 96 spare cells sat in the room at 0.52 to 0.70
+       of the core's width, and none of a needed function lay within 20 um
+       of the new cells. A late change in a lane would have needed new
+       cells and a new placement there.
+     - medium
+     - The 1105.92 MHz grade spreads its spares in seven groups around the
+       placed registers of each lane's accumulators, both operand selects
+       and the register port, with two spare flops in each lane group and
+       one in each other group. The 1.0 layouts keep their spares.
+     - ``make grade-spares`` on the grade's layout (49 to 58 spares
+       within 20 um of each lane's write-back logic) and the floorplan
+       check's ``spares`` item in ``make check``
+   * - U2
+     - The hand-off SDCs of release 1.0 were copies of the sign-off
+       constraints, which source a file of the sign-off installation to find
+       the reference pin of every port delay. Chip integration cannot read
+       them as they stand.
+     - medium
+     - ``make views`` writes each mode's SDC with the reference pin resolved
+       on the routed layout as literal words, and the SDC sources nothing.
+     - The views' read-back, which times each mode at SS in a session
+       without that file and fails if the worst setup or hold slack differs
+       from the sign-off's by more than 1 ps
+   * - U3
+     - Each sign-off run checks 36 of the die's 153 DRC windows, and 33
+       windows of the base and 45 of the ECO revision, most of them in the
+       macro row, had never been drawn. The script that mapped the drawn
+       windows was not kept.
+     - medium
+     - ``scripts/drc_windows.py`` maps the windows of each draw and lists
+       the windows never drawn. Further ``--seed`` draws ran on both 1.0
+       layouts and on the grade.
+     - The DRC coverage record, which gives the seeds, the windows covered
+       and every marker outside the stock classes

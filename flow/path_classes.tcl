@@ -26,17 +26,22 @@ if {[file exists $spef]} {
 
 # Report the worst setup path of one class at SS, and its clock skew
 proc report_class {name from to} {
-  if {[llength $from] == 0 || [llength $to] == 0} {
-    fail "$name: an end of the class matches nothing"
+  set ends {}
+  if {$name ne "block"} {
+    if {[llength $from] == 0 || [llength $to] == 0} {
+      fail "$name: an end of the class matches nothing"
+    }
+    set ends [list -from $from -to $to]
   }
-  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -corner slow]
+  set paths [find_timing_paths {*}$ends -path_delay max -group_path_count 1 -sort_by_slack -corner slow]
   if {[llength $paths] == 0} {
     fail "$name: no timed path"
   }
   set path [lindex $paths 0]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  with_output_to_variable text [list report_checks -from $from -to $to -corner slow -format full -digits 1]
+  with_output_to_variable text [list report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] \
+    -corner slow -format full -digits 1]
   set launch 0.0
   set capture 0.0
   set lines [regexp -all -inline -line {^\s+[-0-9.]+\s+[-0-9.]+\s+clock network delay.*$} $text]
@@ -71,6 +76,7 @@ lappend details [report_class macro-operand $macros $operands]
 lappend details [report_class writeback $writeback $operands]
 lappend details [report_class port-in $core_inputs $registers]
 lappend details [report_class port-out $registers $core_outputs]
+lappend details [report_class block {} {}]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -16,6 +16,23 @@ exu,setup_slack_ns,0.0571
 exu,synth_cells,29029
 exu,timed_endpoints,23326
 exu,wire_length_um,419375
+exu_1106,bench_cycles,4773
+exu_1106,bench_macs_per_cycle,8
+exu_1106,bench_sb_ops_per_cycle,1
+exu_1106,bench_stall_rate,0
+exu_1106,cell_area_um2,5583.16
+exu_1106,core_area_um2,13585.2
+exu_1106,die_area_um2,14671.1
+exu_1106,excepted_endpoints,704
+exu_1106,exceptions,14
+exu_1106,hold_slack_ns,0.008172
+exu_1106,max_delays_ns,1.92147
+exu_1106,period_ns,0.90422
+exu_1106,power_mw,102.594
+exu_1106,setup_slack_ns,0.044482
+exu_1106,synth_cells,29273
+exu_1106,timed_endpoints,23326
+exu_1106,wire_length_um,408997
 exu_eco,bench_cycles,4592
 exu_eco,bench_macs_per_cycle,8
 exu_eco,bench_sb_ops_per_cycle,1

@@ -1,0 +1,162 @@
+1105.92 MHz grade
+=================
+
+The grade ``exu_1106`` is the released RTL built for ``core_clk`` at
+1105.92 MHz (904.22 ps) at SS, with the four ``core_clk`` port budgets cut
+to the same share of the period. It keeps the ports, pins, pin order and
+outline of the 983.04 MHz base, and the sign-off's ``frozen`` check holds
+its layout to the base's routed ``final.def``. ``make grade-layout`` builds
+it in ``build/exu_1106`` with ``constraints/exu_1106_func.sdc`` and the
+settings in ``flow/exu_1106.tcl``, and ``make grade-classes`` and ``make
+grade-spares`` give the tables below. Slack is at SS and hold at FF.
+
+Runs
+----
+
+====  ============================================  ==================  ==========  =========  ==============================
+run   change                                        stage reached       WNS (ps)    hold (ps)  result
+====  ============================================  ==================  ==========  =========  ==============================
+g1    the 1.0 flow unchanged, grade constraints     GDS                 +14.3       +7.6       flow figures; core sized from
+                                                                                               the netlist, 164.92 um wide
+g2    base's core kept, spares spread by the        sign-off            +22.8       +6.4       all checks pass but ``record``
+      lanes, operand selects and register port                                                 (no row yet)
+g3    repair after routing keeps 25 ps of setup     sign-off            +44.5       +8.2       SIGNOFF PASS, recorded
+      and 8 ps of hold in hand
+====  ============================================  ==================  ==========  =========  ==============================
+
+g1 ran the flow of release 1.0 as it stands under the grade's constraints.
+Synthesis met the estimate of 904 ps with 4 ps to spare (29,283 cells, 3.7%
+SLVT), and placement met the period with 29.9 ps. The floorplan sized the
+core from this netlist, which is 40 um2 larger than the base's, so the core
+came out 164.92 um wide in place of 164.43 um, and the outline would have
+failed the ``frozen`` check. The layout picture of g1 is
+``runs/grade/g1_layout.png``.
+
+g2 keeps the base's core of 164.43 x 82.62 um (``core_size``), so that the
+die, the rows and every pin fall where the base has them, and it spreads the
+spare cells as described below in place of the base's rounding ECO room.
+The sign-off passed every check but ``record``, which wants a recorded row
+for a new configuration: setup +22.8 ps at SS, hold +6.4 ps at FF, port
+register skew 22.3 ps, IR drop 2.27%.
+
+g3 adds the repair margins. The limiting paths of g2 after routing were the
+register-port counters (+18.9 ps in the flow), the MAC write-back through
+the bypass and the adder into the MAC operands, all within 60 ps of each
+other, so a margin on the repair after routing reaches all three classes
+and leaves the rest alone. The flow's slack went from +18.9 to +40.3 ps
+and its hold from +7.0 to +8.4 ps, for 11 um2 more cell area and SLVT
+still at 1.1% of cells (421, measured by the own check).
+
+The sign-off of g3 (``signoff run signoff/exu_1106.toml --record``) passed
+29 checks and recorded the grade's row in ``runs/signoff.csv``:
+
+========================================  ==================================
+figure                                    g3
+========================================  ==================================
+setup slack, func at SS / TT / FF         +44.5 / +266.6 / +298.2 ps
+setup slack, shift at SS                  +450.2 ps
+hold slack at SS / TT / FF                +22.9 / +15.4 / +8.2 ps
+``core_clk`` mean arrival, SS / TT / FF   259.5 / 189.5 / 150.3 ps
+port register spread, SS / TT / FF        22.8 / 16.5 / 12.5 ps (at most 45.2)
+clock skew, clock slew                    33.1 ps, 39.9 ps
+cells, cell area                          29,273 synthesized, 36,778 placed,
+                                          5,583 um2, 59.1% of the core
+power, workload at TT                     102.6 mW (macros 89.3, clock 2.5,
+                                          leakage 1.34)
+static IR drop, VDD / VSS                 2.27% / 2.02%
+DRC, LVS, routing                         0 violations, LVS pass
+own checks (``make grade-own-checks``)    4 of 4 (scan shift, X after
+                                          reset, clock arrival, SLVT 1.1%)
+========================================  ==================================
+
+Both loops and every class now have 40 ps or more at SS. No RTL change was
+needed, because every class closed by the implementation alone.
+
+Worst path of each class
+------------------------
+
+The worst setup path of each class at SS, from ``make grade-classes`` on
+each run's placement (ideal clocks, wire estimate) and final layout
+(propagated clocks, extracted wires). The counters are the register port's
+32-bit ``stalls``, ``macops`` and ``bundles`` counters, which synthesis
+built as a ripple of OR gates 24 stages deep.
+
+===============  ============  ============  ============  ============  ============
+class            g1 placed     g1 final      g2 final      g3 placed     g3 final
+===============  ============  ============  ============  ============  ============
+counters         +96.2         +14.3         +18.9         +98.7         +40.3
+adder, SB        +123.8        +48.4         +76.7         +85.1         +80.8
+adder, MAC       +129.7        +24.4         +53.7         +61.9         +71.0
+accumulate       +235.8        +182.7        +165.8        +245.6        +156.6
+macro read       +336.1        +348.3        +376.8        +305.5        +385.7
+write-back       +77.3         +41.5         +54.2         +102.2        +66.5
+port inputs      +327.5        +204.7        +200.7        +319.0        +196.6
+port outputs     +193.0        +170.4        +187.7        +204.8        +187.3
+block            +29.9         +14.3         +18.9         +53.7         +40.3
+===============  ============  ============  ============  ============  ============
+
+At placement the block's worst path is the accumulate overflow flag
+(``u_mac_slot.take_set1`` to ``u_mac_slot.acc_overflow``), which no class
+above names and which has more than 100 ps after the tree. After the tree
+every class between registers loses 40 to 55 ps to the clock: the launch
+register's clock is taken late and the capture register's early, with the
+5% derate on about 250 ps of insertion delay. The counters lose most,
+because their paths are the longest and took no repair at placement.
+
+Congestion
+----------
+
+The maps count the global router's tracks over capacity in 10 um tiles,
+north at the top, from ``scripts/congestion_map.py`` on each run's
+``route_congestion.rpt``. All runs routed in detail with no violation.
+Nearly every entry is a horizontal edge with one track over, in the middle
+of the die, over and above the ``st`` macro pair where both slots' operand
+selects meet the macros' read data.
+
+::
+
+    g1: 360 entries, peak 59              g3: 699 entries, peak 87
+     80 |                 |                80 |                 |
+     70 |                 |                70 |       .         |
+     60 |        .        |                60 |         ...     |
+     50 |         . .     |                50 |     .. .=:.     |
+     40 |       ...       |                40 |      : :#..     |
+     30 |       *   ..    |                30 |      + -@.      |
+     20 |   ... *. ..-    |                20 |     :-.-#...    |
+     10 |   .-: #...-= .  |                10 |     =---%.:. .  |
+      0 |    .. @. :-.    |                 0 |     =:-.%.:.    |
+         01234567890123456                     01234567890123456
+
+Spare cells
+-----------
+
+The base keeps all 96 spare gates in the room that its floorplan left for
+the rounding ECO. The grade places seven groups instead: one for each lane's
+accumulators (19 cells with two spare flops), one for each slot's operand
+registers and one for the register port (10 cells with one flop each), 106
+spares in all with 11 tie cells. Each group is laid out on a 3 um grid
+around the placed centre of its registers before legalization. Gate inputs
+are tied low and the gates are kept from repair. The spare flops take the
+clock, so that a change can use them without a new clock branch, and they
+stay off the scan chains.
+
+The spares of each function within 20 um of each lane's write-back logic
+(the cells behind the lane's 16 result bits at the write-back register,
+back to the accumulators), from ``make grade-spares``:
+
+======  ======  =====  =====  =====  ======  =====  =====  =====  =====  =====  =====
+layout  lane    AND2   AO21   INV    NAND2   NOR2   OA21   OR2    XOR2   flop   total
+======  ======  =====  =====  =====  ======  =====  =====  =====  =====  =====  =====
+base    0       2      3      0      0       0      2      6      1      0      14
+base    1       2      5      3      0       2      2      6      4      0      24
+base    2       8      12     16     16      16     8      8      12     0      96
+base    3       8      12     16     16      16     8      8      12     0      96
+g3      0       2      5      8      8       8      6      2      5      6      50
+g3      1       2      6      10     10      10     6      2      6      6      58
+g3      2       2      5      9      9       9      5      2      6      5      52
+g3      3       2      5      8      8       8      5      2      6      5      49
+======  ======  =====  =====  =====  ======  =====  =====  =====  =====  =====  =====
+
+Lanes 2 and 3 of the base lie next to its ECO room, and lanes 0 and 1 have
+neither an inverter nor a NAND gate within reach. Every lane of the grade
+has every function, flops included.
