@@ -26,12 +26,12 @@ include grade/grade.mk
 PLACED_DEF ?= $(BUILD)/flow/placed.def
 PLACED_NETLIST ?= $(BUILD)/flow/placed.v
 
-# Checks that CI runs: two lanes side by side, each in order, and the steps that each step needs
-CHECK_LANES = base grade
-CHECK_STEPS_base = tools synth bench eco-bench place equiv-place early floorplan-check
+# Checks that CI runs: three lanes side by side, each in order, and the steps that each step needs
+CHECK_LANES = base bench grade
+CHECK_STEPS_base = tools synth place equiv-place early floorplan-check
+CHECK_STEPS_bench = bench eco-bench
 CHECK_STEPS_grade = grade-synth grade-place grade-equiv-place grade-early grade-floorplan-check
 CHECK_NEEDS_synth = tools
-CHECK_NEEDS_eco-bench = tools
 CHECK_NEEDS_place = synth
 CHECK_NEEDS_equiv-place = place
 CHECK_NEEDS_early = place
