@@ -384,3 +384,54 @@ The ECO revision keeps the base's ports, pins, pin order, outline,
 placement and clock tree, which its sign-off checks against the base's
 layout, so the two abstracts have the same pins and one floorplan serves
 both. Its timing models differ from the base's only inside the block.
+
+1105.92 MHz grade
+-----------------
+
+The grade ``exu_1106`` runs ``core_clk`` at 1105.92 MHz (904.22 ps), nine
+times the 122.88 MHz sample rate, for a parent whose neighbours run on the
+faster clock. It has the function, RTL, ports, pins, pin order and outline
+of the base revision, and rounds MAC write-back half up as the base does, so
+it takes the same place in your floorplan and the same abstract serves both.
+Its placement and clock tree are its own, so use its own timing models,
+netlist, parasitics and constraints, from ``build/views/exu_1106/``. The
+figures below come from its sign-off run g3, which ended in SIGNOFF PASS
+(runs/grade.rst).
+
+``cfg_clk`` stays at 50 MHz, scan shift at 100 MHz, and the uncertainty and
+derates are those of the base. The ``core_clk`` port budgets keep their
+share of the period.
+
+===========================================  =====  ========  ============
+ports                                        dir    clock     left to you
+===========================================  =====  ========  ============
+``op0_*``, ``op1_*``                         in     core_clk  365 ps
+``ld_*``                                     in     core_clk  454 ps
+``op_stall``, ``st_*``                       out    core_clk  409 ps
+``br_*``                                     out    core_clk  498 ps
+``cfg_*``                                    both   cfg_clk   8 ns
+===========================================  =====  ========  ============
+
+The port registers see these clock latencies from the clock pins. The
+spread is the largest distance of a port register from the mean of all
+registers, and sign-off allows 45.2 ps (5% of the period).
+
+======  ==============================  ====================  ========================
+corner  ``core_clk`` mean arrival (ps)  port register spread  ``cfg_clk`` mean arrival
+======  ==============================  ====================  ========================
+SS      259.5                           22.8 ps               73.3 ps
+TT      189.5                           16.5 ps               52.3 ps
+FF      150.3                           12.5 ps               41.0 ps
+======  ==============================  ====================  ========================
+
+The sustained workload draws 102.6 mW at TT (about 147 mA at 0.7 V), of
+which the macros draw 89.3 mW, each rated at 2.82 mW at this clock, and
+leakage 1.34 mW with 1.1% of the cells in SLVT. The block's static IR drop
+is 2.27% (15.9 mV) on ``VDD`` and 2.02% (14.2 mV) on ``VSS``, so your grid
+may drop 0.73% (5.1 mV) and 0.98% (6.8 mV) of the 3% that the two share.
+Both worst points lie at the macro ``u_regfile.u_ram_st_even.u_macro``.
+
+The grade's spare cells stand by each lane's accumulators, both operand
+selects and the register port, rather than in one room, and include spare
+flip-flops on ``core_clk``. They are tied off, and are not on the scan
+chains.

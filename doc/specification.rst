@@ -846,5 +846,36 @@ scripted change that adds the sticky bit of each lane (an OR of the 14 bits
 below the half bit, selected by the read set) and moves the rounding logic's
 half-bit loads onto the new round-up signal. ``make views`` writes each
 revision's hand-off views to a folder of its own under ``build/views/``
-(``base`` and ``eco``), so you select a revision by taking its folder.
+(``base``, ``eco`` and ``exu_1106``), so you select a revision by taking its
+folder.
+
+Speed grades
+------------
+
+The base is also delivered in a faster speed grade, ``exu_1106``, with
+``core_clk`` at 1105.92 MHz (904.22 ps at SS), nine times the 122.88 MHz
+sample rate against the eight of the 983.04 MHz grade. The grade has the
+base's RTL, function, latencies, ports, pin order and outline, so it drops
+into the same place in the parent's floorplan. Its placement, clock tree and
+spare cells are its own.
+
+The ``core_clk`` port budgets keep their share of the period, because the
+neighbours run on the same clock. ``cfg_clk``, scan shift, the uncertainty,
+the derates and every other limit are those of the 983.04 MHz grade, except
+the register-file macro's power for the IR-drop analysis, which scales with
+the clock from 2.5 mW to 2.82 mW.
+
+=====================================  ==================  ==================
+``core_clk`` budget                    983.04 MHz          1105.92 MHz
+=====================================  ==================  ==================
+period at SS                           1017.25 ps          904.22 ps
+``op0_*``, ``op1_*`` input delay       410 ps              365 ps
+``ld_*`` input delay                   510 ps              454 ps
+``op_stall``, ``st_*`` output delay    460 ps              409 ps
+``br_*`` output delay                  560 ps              498 ps
+=====================================  ==================  ==================
+
+The grade's sign-off configuration is ``signoff/exu_1106.toml``, its
+functional constraints ``constraints/exu_1106_func.sdc`` and its layout
+settings ``flow/exu_1106.tcl``. Scan shift uses the base's constraints.
 

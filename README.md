@@ -7,24 +7,27 @@ register-file macros, and executes one shift/branch operation (partitioned
 64-bit adder, compare, branch, logic, a funnel shifter with exponent detect
 and a running block exponent) and one complex multiply-accumulate operation
 (eight 16x16 multipliers into four 40-bit lanes with eight accumulators). The
-block is one flat level, `exu`, in ASAP7 at 983.04 MHz at the SS corner.
+block is one flat level, `exu`, in ASAP7 at 983.04 MHz at the SS corner, and
+in a 1105.92 MHz speed grade, `exu_1106`, with the same ports and outline.
 
 ![Placement of exu: ten macros in five face-to-face pairs on the south edge](doc/layout.png)
 
 ## Targets and results
 
-This is release 1.0 of the block. It comes in two revisions with the same
-ports, pipeline and floorplan: the base, which rounds MAC write-back half up,
-and the convergent-rounding ECO revision, which rounds half to even and is
-built from the base's routed database by a scripted ECO. The base figures
-are from the whole sign-off run r16 and the ECO figures from e4 (see
-runs/). Both ended in SIGNOFF PASS, on the RTL of commit c7fc351, the
-layout flow of commit 647a24c, the testbench of commit 9d0a3c0 and the ECO
-of commit 1c0ec03, and are recorded in commit 76639e7. The release bars
-(`--release`) passed on both revisions in runs b1 and b2 on the same
-layouts. `make signoff` from a clean checkout of commit 720be0e (run c1)
-rebuilt both layouts bit for bit, gave SIGNOFF PASS on both revisions and
-passed the project's own checks 4 of 4 on each (runs/release.rst).
+This is release 1.1 of the block. Release 1.0 comes in two revisions with
+the same ports, pipeline and floorplan: the base, which rounds MAC
+write-back half up, and the convergent-rounding ECO revision, which rounds
+half to even and is built from the base's routed database by a scripted
+ECO. Release 1.1 adds the speed grade `exu_1106` at 1105.92 MHz, built from
+the same RTL in the base's outline, and makes the hand-off constraints stand
+alone.
+
+The base figures are from the whole sign-off run r16 and the ECO figures
+from e4 (see runs/). Both ended in SIGNOFF PASS, on the RTL of commit
+c7fc351, the layout flow of commit 647a24c, the testbench of commit 9d0a3c0
+and the ECO of commit 1c0ec03, and are recorded in commit 76639e7. The
+release bars (`--release`) passed on both revisions in runs b1 and b2 on the
+same layouts.
 
 | target | specification | base (r16) | ECO revision (e4) |
 |---|---|---|---|
@@ -47,7 +50,32 @@ passed the project's own checks 4 of 4 on each (runs/release.rst).
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 19 of 20 |
 | signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 |
 
-Short excerpts of both sign-off reports and of the project's own checks are
+The grade's figures are from its whole sign-off run g3 (runs/grade.rst),
+which ended in SIGNOFF PASS and is recorded in commit 368bb1b, on the same
+RTL and testbench, the layout flow and settings of commit e7f9b26 and the
+grade's limits (`signoff/exu_1106.limits.toml`). Its `frozen` check holds
+the ports, pins, pin order and outline to the base's routed layout.
+
+| target | specification, grade | grade exu_1106 (g3) |
+|---|---|---|
+| core_clk period at SS | 0.90422 ns | met |
+| port budgets, ops / loads / stall and store / branch | 365 / 454 / 409 / 498 ps | met |
+| setup slack, func / shift at SS | >= 0 | +44.5 ps / +450.2 ps |
+| setup slack, func at TT / FF | >= 0 | +266.6 ps / +298.2 ps |
+| hold slack, worst mode, at SS / TT / FF | >= 0 | +22.9 / +15.4 / +8.2 ps |
+| port-register clock skew | at most 45.2 ps from the mean (5% of the period) | 22.8 ps |
+| clock latency and skew of core_clk at SS | | 260 ps, 33 ps |
+| ports, pins, pin order, outline | the base's | kept (`frozen`) |
+| cells | at most 1.5 times the planned 60,000 | 29,273 synthesized, 36,778 placed |
+| cell area, utilization | | 5,583 um2, 59.1% |
+| SLVT share of cells (own check) | at most 28% | 1.1% |
+| MACs and shift/branch ops per cycle | at least 7.9 and 0.98 | 8.0 and 1.0 |
+| power, workload at TT | | 102.6 mW (macros 89.3 mW, leakage 1.34 mW) |
+| static IR drop per rail | at most 3% | 2.27% VDD, 2.02% VSS |
+| DRC, LVS, routing | clean | 0 violations, LVS pass |
+| spares within 20 um of each lane's write-back logic | | 49 to 58, every function and flops |
+
+Short excerpts of the sign-off reports and of the project's own checks are
 in `runs/signoff_excerpt.txt`, and the recorded figures in
 `runs/signoff.csv`.
 
@@ -57,21 +85,24 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the testbench of each revision through the sign-off command
-(`lock`, `design`, `bench`, `coverage` and `mutants`), synthesis, the layout
-flow through placement, the equivalence of the placed netlist with the RTL,
-the early sign-off on the placed layout and the floorplan and scan check.
+It runs three lanes side by side: the testbench of each revision through
+the sign-off command (`lock`, `design`, `bench`, `coverage` and `mutants`);
+synthesis, the layout flow through placement, the equivalence of the placed
+netlist with the RTL, the early sign-off on the placed layout and the
+floorplan and scan check of the base; and the same steps for the grade.
 
 `make` rebuilds every result from the committed files: synthesis, the layout
-of the base (`make layout`, about 5 minutes at 4 threads) and the ECO
-revision on it (`make eco`). `make signoff` signs off both revisions with
-the sign-off command and runs the project's own checks on both layouts (scan
-shift through every chain, a four-state check that no control output is
-unknown after reset, clock arrival at SS and FF, and the cell mix). `make
-views` writes the hand-off views of both revisions to `build/views/`, and
-`make loops`, `make loops-direct` and `make eco-report` give the figures of
-the loop-closure and ECO records. Results go to `build/`, which you can make
-a link to a cache folder.
+of the base (`make layout`, about 5 minutes at 4 threads), the ECO revision
+on it (`make eco`) and the grade (`make grade-layout`, in `build/exu_1106`).
+`make signoff` signs off all three with the sign-off command and runs the
+project's own checks on each layout (scan shift through every chain, a
+four-state check that no control output is unknown after reset, clock
+arrival at SS and FF, and the cell mix). `make views` writes the hand-off
+views of all three to `build/views/` and reads each back, and `make
+grade-classes` and `make grade-spares` give the tables of the grade's
+record. `make loops`, `make loops-direct` and `make eco-report` give the
+figures of the loop-closure and ECO records. Results go to `build/`, which
+you can make a link to a cache folder.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
@@ -83,10 +114,26 @@ read from `$FLOW_HOME/platforms/asap7` at run time.
 ## Status
 
 The RTL is frozen (see the north-edge bit order in the interface
-description), and both revisions are signed off. Closed in this release:
+description), and both revisions and the grade are signed off. Closed in
+release 1.1:
+
+- The grade `exu_1106` closes at 904.22 ps with no RTL change. Its record
+  gives the first run with the 1.0 flow unchanged, the worst path of each
+  class on every run, the congestion maps and the repair margins that
+  closed it (runs/grade.rst).
+- The grade's spare cells stand by each lane's accumulators, the operand
+  selects and the register port, with spare flops among them (design
+  review, case U1).
+- The hand-off SDCs stand alone: the reference pin of every port delay is
+  written out, and the read-back times each mode without the sign-off's
+  helper file within 0.1 ps of the sign-off (case U2, runs/views.rst).
+- The DRC windows that no draw had reached were drawn further, and the
+  mapping script is kept (case U3, runs/drc.rst).
+
+Closed in release 1.0:
 
 - The locked limits (planned size 60,000 cells, die area at most
-  14,700 um2) are the project's, and both sign-offs pass them.
+  14,700 um2) are the project's, and every sign-off passes them.
 - The loop-closure record gives each loop's placed slack before and after
   its restructuring, and the direct form's workload trace equals the frozen
   RTL's (runs/loop_closure.rst).
@@ -96,17 +143,13 @@ description), and both revisions are signed off. Closed in this release:
 - A reset shorter than three clock edges could let the register port serve
   a request left from power-up. The specification now requires three edges
   and the testbench checks it (design review, case T1).
-- The hand-off views build and read back for both revisions, and
-  doc/integration.rst tells chip integration how to use the block.
 
 Open or not done:
 
-- DRC: each sign-off run checks 36 of the die's 153 windows. Thirteen
-  draws checked 120 windows of the base and seven draws 108 of the ECO
-  revision, including all ten that hold its new cells, with no violation.
-  The other 33 windows, most of them in the macro row, were not checked
-  (runs/drc.rst).
-- Two mutants survive the bench in both revisions (runs/mutants.rst).
+- DRC: each sign-off run checks 36 of the die's 153 windows, and `--seed`
+  draws others. The windows that the draws reached on each layout, and the
+  ones they did not, are in runs/drc.rst.
+- Two mutants survive the bench in every configuration (runs/mutants.rst).
   Mutant 23, a MAC write at edge 8 that an adder result no longer cancels,
   can only show under a program that breaks program rule 2; a property
   proof shows that the RTL never reaches the state in which it differs when
@@ -115,11 +158,17 @@ Open or not done:
   accumulator sets swapped, cannot be seen at any output, but the
   equivalence check gave no answer in four setups, so it stays listed
   without a proof.
+- The handed-off `exu.spef` is the layout flow's extraction. Timed on it,
+  the worst setup slack at SS reads up to 13.6 ps below the sign-off's,
+  which extracts the layout itself (runs/views.rst).
 - Leakage recovery by an RVT swap after routing is not done (leakage is
-  1.3 mW of 91.7 mW).
-- The ECO used no spare cell: no spare of a needed function lay within
-  20 um of the new cells, and the rounding logic sits next to the
-  accumulators rather than in the room that the floorplan kept for it.
+  1.3 mW of 91.7 mW in the base and 1.34 mW of 102.6 mW in the grade).
+- The 1.0 layouts keep their spares in the rounding ECO room. The ECO of
+  release 1.0 used no spare cell, because none of a needed function lay
+  within 20 um of its new cells.
+- Every class of the grade between registers loses 40 to 55 ps to the
+  clock after the tree, most of it the 5% derate on about 260 ps of
+  insertion delay. The clock tree was not reworked for the grade.
 - The RTL's write-latency assertions fire when a run starts from a random
   state before reset has acted. The sign-off bench starts from its default
   state, and the gate-level runs from random states pass.
@@ -137,5 +186,5 @@ Open or not done:
 - [Interface](doc/interface.rst): ports, register map, north-edge bit order and the outcome where requests meet
 - [Integration notes](doc/integration.rst): pins, clocks, budgets, resets, scan, supplies and views for chip integration
 - [Design review](doc/design_review.rst): failing cases and the test that covers each
-- [Runs](runs/README.rst): the table of runs, the loop-closure, ECO, DRC and release records
+- [Runs](runs/README.rst): the table of runs, the grade, loop-closure, ECO, DRC and release records
 - [Tools](tools/README.rst): the tools, their versions and which step each runs
