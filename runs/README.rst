@@ -58,3 +58,24 @@ b1-b2  the release bars on both revisions      SIGNOFF PASS on both   `Release b
 v1     ``make views`` on both revisions        every view read back   `Hand-off views <views.rst>`_
 c1     ``make signoff`` from a clean checkout  see the record         `Release bars <release.rst>`_
 =====  ======================================  =====================  ==============================================
+
+Runs of the 1105.92 MHz grade
+-----------------------------
+
+Each row is a run of the grade ``exu_1106`` (``signoff/exu_1106.toml``).
+Slack is at SS for setup and at FF for hold.
+
+=====  ======================================  =====================  ==============================================
+run    change or purpose                       result                 record
+=====  ======================================  =====================  ==============================================
+g1     the 1.0 flow unchanged under the        flow: +14.3 ps, hold   `1105.92 MHz grade <grade.rst>`_
+       grade's constraints                     +7.6 ps; outline not
+                                               kept
+g2     base's core kept, spares spread         sign-off: +22.8 ps,    `1105.92 MHz grade <grade.rst>`_
+                                               hold +6.4 ps; FAIL
+                                               (``record`` only)
+g3     repair margins after routing            SIGNOFF PASS,          `1105.92 MHz grade <grade.rst>`_
+                                               +44.5 ps, hold
+                                               +8.2 ps, recorded
+=====  ======================================  =====================  ==============================================
+

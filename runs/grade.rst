@@ -69,7 +69,8 @@ own checks (``make grade-own-checks``)    4 of 4 (scan shift, X after
                                           reset, clock arrival, SLVT 1.1%)
 ========================================  ==================================
 
-Both loops and every class now have 40 ps or more at SS. No RTL change was
+The placed layout of g3 is ``doc/exu_1106_layout.png``. Both loops and
+every class now have 40 ps or more at SS. No RTL change was
 needed, because every class closed by the implementation alone.
 
 Worst path of each class
