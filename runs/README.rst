@@ -77,5 +77,7 @@ g2     base's core kept, spares spread         sign-off: +22.8 ps,    `1105.92 M
 g3     repair margins after routing            SIGNOFF PASS,          `1105.92 MHz grade <grade.rst>`_
                                                +44.5 ps, hold
                                                +8.2 ps, recorded
+b3     the release bars on g3's layout         SIGNOFF PASS, 30       `Release bars <release.rst>`_
+                                               passed
 =====  ======================================  =====================  ==============================================
 

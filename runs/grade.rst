@@ -161,3 +161,9 @@ g3      3       2      5      8      8       8      5      2      6      5      
 Lanes 2 and 3 of the base lie next to its ECO room, and lanes 0 and 1 have
 neither an inverter nor a NAND gate within reach. Every lane of the grade
 has every function, flops included.
+
+The floorplan check's ``spares`` item was seen to fail on the base's
+placement read with the grade's settings (``FAIL spares: 96 spare cells, 0
+of them flops, in 8 of 7 groups``). ``make grade-spares`` fails on a stage
+without spares (``FAIL: no spare cells in 4_scan``), and
+``scripts/congestion_map.py`` stops on a report line that it cannot parse.
