@@ -22,8 +22,8 @@ Views
 ``make views`` builds the views of every revision under
 ``build/views/REVISION/``, and ``make views-base`` or ``make views-eco`` builds
 one. The revisions are listed in ``VIEWS_REVISIONS`` (default ``base eco
-exu_1106``; the views of the 1105.92 MHz grade ``exu_1106`` build once its
-layout and its sign-off run exist). Every revision has the same file names.
+exu_1106``, where ``exu_1106`` is the 1105.92 MHz grade), and they read the
+sign-off reports that ``make signoff`` leaves, so run that first. Every revision has the same file names.
 
 ==================  ==============================================================
 file                contents
@@ -106,13 +106,13 @@ mode's SDC is read with the netlist and the SPEF at SS in a layout session
 that has not sourced the sign-off command's file, and the read-back fails if
 the SDC sources any file, defines ``at_mean_arrival``, or names a reference
 pin that no port delay counts from as read. Its worst setup and hold slack
-are then compared with those of the sign-off run of the same layout, r16 for
-the base and e4 for the ECO revision, whose report must name the revision's
-``final.def`` with the same digest. The sign-off extracts its own parasitics
+are then compared with those of the sign-off run of the same layout, by
+default the one that ``make signoff`` leaves in ``build/``, whose report
+must name the revision's ``final.def`` with the same digest. The sign-off extracts its own parasitics
 and times the inputs of a gate one by one, so the read-back times the mode
 once more in that way on the sign-off's parasitics, and fails unless both
 slacks are within 1 ps of the sign-off's. They came within 0.1 ps in both
-modes of both revisions. An SDC with its references dropped lands 110 ps off
+modes of all three configurations (runs/views.rst). An SDC with its references dropped lands 110 ps off
 in setup and 214 ps in hold, and fails.
 
 Timed on ``exu.spef`` instead, the functional mode at SS has 49.5 ps setup

@@ -79,5 +79,10 @@ g3     repair margins after routing            SIGNOFF PASS,          `1105.92 M
                                                +8.2 ps, recorded
 b3     the release bars on g3's layout         SIGNOFF PASS, 30       `Release bars <release.rst>`_
                                                passed
+c2     ``make signoff`` from a clean checkout  SIGNOFF PASS on all    `Release bars <release.rst>`_
+       of all three configurations             three, layouts bit
+                                               for bit
+v2     ``make views`` on all three             every view read back   `Hand-off views <views.rst>`_
+                                               within 0.1 ps
 =====  ======================================  =====================  ==============================================
 

@@ -34,6 +34,58 @@ sign-off's timer takes them, on ``exu.spef`` and on the sign-off's
 parasitics, and the comparison with the sign-off's worst slack at SS, which
 fails the read-back beyond 1 ps.
 
+Release 1.1
+-----------
+
+Run v2 was a plain ``make views`` in the clean checkout of run c2 (commit
+427e394), right after its ``make signoff``, and built and read back the
+views of all three configurations in 191 s with no layout step. Each
+read-back compared with the sign-off run of the same checkout
+(``build/signoff-full``, ``build/signoff-eco`` and
+``build/signoff-exu_1106``), which signed off the same layouts as r16, e4
+and g3. The base's and the ECO revision's result lines were the same as in
+the sections below, figure for figure, with the run names ``full`` and
+``eco`` in place of r16 and e4. The grade's read-back follows. Its models
+give a minimum ``core_clk`` period of 863.9 ps at SS against the grade's
+904.22 ps, and on ``exu.spef`` its functional setup slack at SS reads 4.1 ps
+under the sign-off's.
+
+::
+
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 laypnr -no_init -no_splash -exit -threads 4 flow/views_read_lef.tcl
+    lef: exu 168.75 x 86.94 um, 366 pins north on M5, 96 west on M4, VDD 15 shapes on M9, VSS 15 shapes on M9, metal blocked on M1 M2 M3 M4 M5 M6 M7 M8
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 laypnr -no_init -no_splash -exit -threads 4 flow/views_read_models.tcl
+    liberty: core_clk to core_clk (period): SS 863.9, TT 614.5, FF 502.1 ps
+    liberty: core_clk to core_clk (width): SS 109.5, TT 72.0, FF 62.1 ps
+    liberty: cfg_clk to cfg_clk (period): SS 466.9, TT 339.2, FF 267.2 ps
+    liberty: cfg_clk to cfg_clk (width): SS 48.6, TT 33.9, FF 28.0 ps
+    liberty: core_clk to br_target[0] (Reg Clk to Q): SS 342.3, TT 248.0, FF 195.0 ps
+    liberty: core_clk to st_data[0] (Reg Clk to Q): SS 438.6, TT 311.5, FF 241.6 ps
+    liberty: core_clk to op_stall (Reg Clk to Q): SS 408.9, TT 292.1, FF 226.6 ps
+    liberty: cfg_clk to cfg_ack (Reg Clk to Q): SS 200.7, TT 142.3, FF 108.7 ps
+    liberty: core_clk to op0_data[0] (setup): SS -63.4, TT -57.3, FF -51.0 ps
+    liberty: core_clk to op0_data[0] (hold): SS 149.3, TT 119.0, FF 100.5 ps
+    liberty: core_clk to ld_data[0] (setup): SS -63.0, TT -56.7, FF -48.9 ps
+    liberty: core_clk to ld_data[0] (hold): SS 144.1, TT 114.4, FF 95.7 ps
+    liberty: cfg_clk to cfg_wdata[0] (setup): SS 47.9, TT 28.2, FF 20.0 ps
+    liberty: cfg_clk to cfg_wdata[0] (hold): SS 2.2, TT 6.2, FF 9.8 ps
+    liberty: exu_SS.lib, exu_TT.lib and exu_FF.lib read, clock-to-output, period and pulse width fall from SS to TT to FF
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 VIEWS_SDC=build/views/exu_1106/exu_func.sdc VIEWS_SIGNOFF=build/signoff-exu_1106/report.json VIEWS_SIGNOFF_RUN=exu_1106 VIEWS_SLACK_TOLERANCE=1.0 VIEWS_TIMER_SETTING='set_joint_inputs 0' laypnr -no_init -no_splash -exit -threads 4 flow/views_read_netlist.tcl
+    sdc: exu_func.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[21]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].lastwrite_q[14]$_DFF_P_/CLK (762)
+    netlist: 213140 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack 40.3 ps, hold slack 23.1 ps
+    signoff: exu_func.sdc at SS with inputs one by one, on exu.spef: setup slack 40.4 ps, hold slack 23.1 ps; on the parasitics of sign-off exu_1106: setup slack 44.42 ps, hold slack 22.91 ps
+    signoff: sign-off exu_1106 (build/signoff-exu_1106/report.json, PASS), func at SS: setup slack 44.48 ps, hold slack 22.93 ps; read-back on its parasitics -0.06 and -0.02 ps from it, within 1.0 ps
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 VIEWS_SDC=build/views/exu_1106/exu_shift.sdc VIEWS_SIGNOFF=build/signoff-exu_1106/report.json VIEWS_SIGNOFF_RUN=exu_1106 VIEWS_SLACK_TOLERANCE=1.0 VIEWS_TIMER_SETTING='set_joint_inputs 0' laypnr -no_init -no_splash -exit -threads 4 flow/views_read_netlist.tcl
+    sdc: exu_shift.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[21]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].lastwrite_q[14]$_DFF_P_/CLK (762)
+    netlist: 213140 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 434.7 ps, hold slack 23.1 ps
+    signoff: exu_shift.sdc at SS with inputs one by one, on exu.spef: setup slack 442.4 ps, hold slack 23.1 ps; on the parasitics of sign-off exu_1106: setup slack 450.18 ps, hold slack 22.91 ps
+    signoff: sign-off exu_1106 (build/signoff-exu_1106/report.json, PASS), shift at SS: setup slack 450.22 ps, hold slack 22.93 ps; read-back on its parasitics -0.04 and -0.02 ps from it, within 1.0 ps
+    $ /opt/eda/bin/python3 -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); box = top.dbbox(); print('gds: top cell %s, %.3f x %.3f um, %d cells, %d layers' % (top.name, box.width(), box.height(), layout.cells(), layout.layers())); sys.exit(0 if top.name == 'exu' else 'top cell ' + top.name)" build/views/exu_1106/exu.gds
+    gds: top cell exu, 168.750 x 86.940 um, 181 cells, 43 layers
+
+The sections below give the earlier run of the base and ECO views, against
+r16 and e4.
+
 Base revision
 -------------
 

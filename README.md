@@ -29,6 +29,13 @@ and the ECO of commit 1c0ec03, and are recorded in commit 76639e7. The
 release bars (`--release`) passed on both revisions in runs b1 and b2 on the
 same layouts.
 
+`make signoff` from a clean checkout of commit 427e394 (run c2) rebuilt the
+base and the ECO revision bit for bit (the same `final.def` as r16 and e4)
+and the grade bit for bit (the same as g3), gave SIGNOFF PASS on all three
+and passed the project's own checks 4 of 4 on each, in 96 minutes; `make
+views` then read back every view of all three (run v2, runs/release.rst and
+runs/views.rst).
+
 | target | specification | base (r16) | ECO revision (e4) |
 |---|---|---|---|
 | core_clk period at SS | 1.01725 ns | met | met |
@@ -54,7 +61,8 @@ The grade's figures are from its whole sign-off run g3 (runs/grade.rst),
 which ended in SIGNOFF PASS and is recorded in commit 368bb1b, on the same
 RTL and testbench, the layout flow and settings of commit e7f9b26 and the
 grade's limits (`signoff/exu_1106.limits.toml`). Its `frozen` check holds
-the ports, pins, pin order and outline to the base's routed layout.
+the ports, pins, pin order and outline to the base's routed layout. The
+release bars passed on the same layout (run b3).
 
 | target | specification, grade | grade exu_1106 (g3) |
 |---|---|---|
