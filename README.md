@@ -71,9 +71,10 @@ release bars passed on the same layout (run b3).
 | setup slack, func / shift at SS | >= 0 | +44.5 ps / +450.2 ps |
 | setup slack, func at TT / FF | >= 0 | +266.6 ps / +298.2 ps |
 | hold slack, worst mode, at SS / TT / FF | >= 0 | +22.9 / +15.4 / +8.2 ps |
-| port-register clock skew | at most 45.2 ps from the mean (5% of the period) | 22.8 ps |
+| port-register clock skew | within 30 ps of the mean | 22.8 ps (sign-off allows 45.2 ps, 5% of the period) |
 | clock latency and skew of core_clk at SS | | 260 ps, 33 ps |
 | ports, pins, pin order, outline | the base's | kept (`frozen`) |
+| die area | at most 14,700 um2 | 14,671 um2, the base's outline |
 | cells | at most 1.5 times the planned 60,000 | 29,273 synthesized, 36,778 placed |
 | cell area, utilization | | 5,583 um2, 59.1% |
 | SLVT share of cells (own check) | at most 28% | 1.1% |
@@ -81,6 +82,8 @@ release bars passed on the same layout (run b3).
 | power, workload at TT | | 102.6 mW (macros 89.3 mW, leakage 1.34 mW) |
 | static IR drop per rail | at most 3% | 2.27% VDD, 2.02% VSS |
 | DRC, LVS, routing | clean | 0 violations, LVS pass |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 19 of 20 |
+| signal routing layers | M1 to M7 | M2 to M7 |
 | spares within 20 um of each lane's write-back logic | | 49 to 58, every function and flops |
 
 Short excerpts of the sign-off reports and of the project's own checks are
