@@ -27,7 +27,7 @@ g3    repair after routing keeps 25 ps of setup     sign-off            +44.5   
 g1 ran the flow of release 1.0 as it stands under the grade's constraints.
 Synthesis met the estimate of 904 ps with 4 ps to spare (29,283 cells, 3.7%
 SLVT), and placement met the period with 29.9 ps. The floorplan sized the
-core from this netlist, which is 40 um2 larger than the base's, so the core
+core from this netlist, whose cells take 20.5 um2 more than the base's, so the core
 came out 164.92 um wide in place of 164.43 um, and the outline would have
 failed the ``frozen`` check. The layout picture of g1 is
 ``runs/grade/g1_layout.png``.
