@@ -3,55 +3,199 @@ DRC coverage
 
 The sign-off's ``drc`` check runs the flow's KLayout deck on 36 of the die's
 153 windows (a grid of 17 x 9 windows of 9.93 x 9.66 um), and ``--seed``
-draws another 36. The draw depends on the seed alone, so a seed draws the
-same windows of the base and of the ECO revision. Each further draw ran as
+draws another 36. A draw is run as
 ``signoff run CONFIG --only drc --seed N -j 4 --out build/signoff-drc-sN``
-(``build/signoff-eco-drc-sN`` for the ECO), on the layouts of r16 and e4.
+(``build/signoff-eco-drc-sN`` for the ECO revision and ``build/signoff-g-drc-sN``
+for the 1105.92 MHz grade). Each draw checked the released layouts, whose
+``final.def`` has a SHA-256 sum that begins with 1a6d2e63 for the base, with
+bfd27c92 for the ECO revision and with f84b50ac for the grade, as the inputs
+of every ``report.json`` show. The default draws are those of the sign-off
+runs r16, e4 and g3.
 
-The windows of a draw were read from the clipped GDS files that the check
-leaves in its ``drc`` folder, by the centre of the box that all layers of a
-file share. A short KLayout script run by hand did this, and it is not kept
-in the project.
+Window map
+----------
+
+``scripts/drc_windows.py`` gives the windows of each draw and the map of all
+draws that you name. Run it with the Python that carries KLayout's module:
+
+::
+
+    $PYTHON_EXE scripts/drc_windows.py -j 2 build/signoff-drc-s1 build/signoff-drc-s2
+
+The check leaves each window as a clipped GDS file in its ``drc`` folder.
+The script takes the box that nearly every shape of a file touches and
+places its centre on the grid of the die. Cells that reach past the edge of
+a window are kept whole in the file, so one shape in 200 may lie outside the
+box. A box whose centre is more than a quarter window away from the centre
+of a window does not fall on the grid. The script then fails, as it does for
+a folder without clipped files, a file that it cannot read and a report or
+marker line that it cannot parse. It was seen to fail on each of these with
+a truncated GDS file, a window moved 4 um off the grid and a marker line with
+a missing coordinate.
+
+A marker lies outside the stock classes when its rule is a failed
+``rule/NAME`` item of the check in ``report.json``. The script counts the
+markers of ``drc/violations.txt`` on both sides and fails unless the counts
+equal the figures ``drc_violations`` and ``drc_stock_markers`` of the report.
+It prints each marker outside the stock classes with its box and window, and
+exits with status 3 when there is one.
 
 Results
 -------
 
-==============  ==============================  ===============  ================================
-layout          draws (seed)                    violations       markers of the stock classes
-==============  ==============================  ===============  ================================
-base            default (r16), 1 to 12          0 in each draw   29,566 to 35,417 a draw
-ECO revision    default (e4), 1, 2, 3, 5, 8, 9  0 in each draw   29,582 to 33,861 a draw
-==============  ==============================  ===============  ================================
+=================  =========================================  =====  ==========  ==========  ====================
+layout             seeds                                      draws  windows     violations  stock markers a draw
+=================  =========================================  =====  ==========  ==========  ====================
+base               default, 1 to 20                           21     135 of 153  0           28,872 to 35,835
+ECO revision       default, 1 to 16, 18 to 20                 20     135 of 153  0           29,582 to 35,852
+1105.92 MHz grade  default, 1, 3 to 6, 8, 11, 12, 14, 16, 19  12     127 of 153  0           28,758 to 33,932
+=================  =========================================  =====  ==========  ==========  ====================
 
-No marker outside the stock classes was found, so nothing needed a fix in
-the flow and no further sign-off run followed.
+No draw found a marker outside the stock classes, so nothing needed a fix
+in the flow.
 
-The thirteen base draws reached 120 of the 153 windows, and the seven ECO
-draws 108. In the map below, row 8 is the north edge and column 0 the west
-edge. A ``#`` marks a window that some base draw checked, and a ``.`` one
-that none did.
+A seed draws mostly the same windows on every layout, but not exactly:
 
-::
+- The default draw drew windows 4,0 16,4 1,7 8,7 7,8 on the base and 8,1 3,3
+  9,3 10,3 11,4 on the 1105.92 MHz grade instead.
+- Seed 1 drew windows 14,0 3,4 on the base and 8,1 9,4 on the 1105.92 MHz
+  grade instead.
+- Seed 3 drew window 10,4 on the base and 14,6 on the ECO revision instead.
+- Seed 3 drew windows 5,3 7,4 0,6 15,6 on the base and 9,3 9,4 6,6 14,6 on the
+  1105.92 MHz grade instead.
+- Seed 4 drew window 15,6 on the base and 13,2 on the 1105.92 MHz grade
+  instead.
+- Seed 5 drew windows 0,1 8,7 on the base and 9,2 10,5 on the 1105.92 MHz
+  grade instead.
+- Seed 6 drew windows 4,3 9,6 4,7 8,7 on the base and 14,2 9,4 11,4 6,5 on the
+  1105.92 MHz grade instead.
+- Seed 8 drew windows 9,7 13,7 on the base and 8,1 10,3 on the 1105.92 MHz
+  grade instead.
+- Seed 9 drew window 13,8 on the base and 1,4 on the ECO revision instead.
+- Seed 11 drew windows 8,2 8,4 4,5 13,8 on the base and 15,2 3,3 9,3 11,4 on
+  the 1105.92 MHz grade instead.
+- Seed 12 drew windows 1,2 15,6 8,7 on the base and 10,1 12,5 8,6 on the
+  1105.92 MHz grade instead.
+- Seed 14 drew window 7,3 on the base and 16,3 on the 1105.92 MHz grade
+  instead.
+- Seed 16 drew windows 6,2 11,2 7,3 8,7 on the base and 12,1 15,4 14,6 6,7 on
+  the 1105.92 MHz grade instead.
+- Seed 19 drew windows 8,5 0,6 4,6 on the base and 2,3 6,5 11,5 on the 1105.92
+  MHz grade instead.
 
-    8  .....##########..
-    7  .###############.
+The draw therefore also depends on the layout, and the windows of a seed
+are known only after it has run on that layout. The grade was placed anew,
+so its draws differ from the base's more than those of the ECO revision.
+
+An earlier version of this record gave 120 windows for the base draws up to
+seed 12 and left out window 15,4. Seeds 2, 5, 7 and 11 drew that window, so
+those draws reached 121 windows.
+
+Draws after seed 12
+-------------------
+
+New windows are those that no earlier draw of the same layout had reached.
+The wall time is that of the whole command, with two draws running at once.
+
+====  =================  ===========  =============  ==========  =============  =============
+seed  layout             new windows  windows after  violations  stock markers  wall time (s)
+====  =================  ===========  =============  ==========  =============  =============
+13    base               2            123            0           32,973         744
+14    base               3            126            0           32,663         972
+4     ECO revision       4            112            0           32,924         1044
+14    ECO revision       4            116            0           32,665         847
+6     ECO revision       3            119            0           32,631         869
+7     ECO revision       2            121            0           34,897         954
+10    ECO revision       1            122            0           35,416         913
+11    ECO revision       1            123            0           34,421         903
+12    ECO revision       1            124            0           35,060         944
+13    ECO revision       1            125            0           32,991         939
+8     1105.92 MHz grade  26           62             0           31,047         939
+15    ECO revision       2            127            0           35,852         1074
+11    1105.92 MHz grade  20           82             0           31,805         885
+15    base               2            128            0           35,835         1006
+1     1105.92 MHz grade  12           94             0           32,475         892
+16    ECO revision       3            130            0           32,849         818
+3     1105.92 MHz grade  7            101            0           32,619         827
+16    base               2            130            0           32,836         859
+5     1105.92 MHz grade  7            108            0           28,758         840
+17    base               0            130            0           28,872         864
+16    1105.92 MHz grade  6            114            0           30,706         871
+18    base               2            132            0           35,077         953
+6     1105.92 MHz grade  3            117            0           31,262         799
+18    ECO revision       2            132            0           35,097         886
+14    1105.92 MHz grade  3            120            0           31,565         855
+19    base               2            134            0           34,302         875
+4     1105.92 MHz grade  2            122            0           32,319         874
+19    ECO revision       2            134            0           34,307         831
+19    1105.92 MHz grade  3            125            0           33,038         837
+20    base               1            135            0           33,354         852
+12    1105.92 MHz grade  2            127            0           33,932         765
+20    ECO revision       1            135            0           33,358         783
+====  =================  ===========  =============  ==========  =============  =============
+
+Base seed 13 had run before, on the same layout, and is counted as it stands.
+
+Maps
+----
+
+In each map, row 8 is the north edge and column 0 the west edge. A ``#``
+marks a window that some draw of that layout checked, and a ``.`` one that
+none did.
+
+The base (135 of 153 windows)::
+
+    8  ...############..
+    7  ################.
     6  #################
-    5  ###############.#
-    4  ###############.#
+    5  #################
+    4  #################
     3  #################
-    2  ##.######.#######
-    1  #...###.#..##...#
-    0  ..#.#...##....##.
+    2  #########.#######
+    1  ###.###.#####...#
+    0  ..#.#.######..###
        01234567890123456
 
-The draws favour the rows of standard cells: the macro row (rows 0 and 1,
-below 19.3 um) is where most unchecked windows lie. Those windows hold the
-ten macros, which the check takes as black boxes from their LEF pins, the
-channels between the pairs and their tap cells.
+No draw of the base reached 18 windows (column,row): 0,0 1,0 3,0 5,0 12,0 13,0
+3,1 7,1 13,1 14,1 15,1 9,2 16,7 0,8 1,8 2,8 15,8 16,8.
 
-The ECO's new cells lie in ten windows (0,5 1,4 1,7 2,7 14,6 14,7 15,7
-16,4 16,5 16,6, as column,row). The ECO draws reached all ten: the
-default draw three of them, and the seeds 1, 2, 3, 5, 8 and 9 the other
-seven. Those seeds were chosen because the base draws with them had held
-those windows. The 33 windows of the base that no draw reached were not
-checked by the deck.
+The ECO revision (135 of 153 windows)::
+
+    8  ...############..
+    7  ################.
+    6  #################
+    5  #################
+    4  #################
+    3  #################
+    2  #########.#######
+    1  ###.###.#####...#
+    0  ..#.#.######..###
+       01234567890123456
+
+No draw of the ECO revision reached 18 windows (column,row): 0,0 1,0 3,0 5,0
+12,0 13,0 3,1 7,1 13,1 14,1 15,1 9,2 16,7 0,8 1,8 2,8 15,8 16,8.
+
+The 1105.92 MHz grade (127 of 153 windows)::
+
+    8  ...#.##########..
+    7  .##############..
+    6  .################
+    5  ###############.#
+    4  #################
+    3  #################
+    2  ##.##############
+    1  #.#.###.#####...#
+    0  ..#....#####..###
+       01234567890123456
+
+No draw of the 1105.92 MHz grade reached 26 windows (column,row): 0,0 1,0 3,0
+4,0 5,0 6,0 12,0 13,0 1,1 3,1 7,1 13,1 14,1 15,1 2,2 15,5 0,6 0,7 15,7 16,7
+0,8 1,8 2,8 4,8 15,8 16,8.
+
+The draws favour the rows of standard cells. Most unchecked windows lie in
+the macro row (rows 0 and 1, below 19.3 um), which holds the ten macros, the
+channels between the pairs and their tap cells. The check takes the macros
+as black boxes from their LEF pins.
+
+The ECO's new cells lie in ten windows (1,4 16,4 0,5 16,5 14,6 16,6 1,7 2,7
+14,7 15,7, as column,row). The ECO draws reached all ten.
