@@ -43,13 +43,13 @@ exits with status 3 when there is one.
 Results
 -------
 
-=================  =========================================  =====  ==========  ==========  ====================
-layout             seeds                                      draws  windows     violations  stock markers a draw
-=================  =========================================  =====  ==========  ==========  ====================
-base               default, 1 to 20                           21     135 of 153  0           28,872 to 35,835
-ECO revision       default, 1 to 16, 18 to 20                 20     135 of 153  0           29,582 to 35,852
-1105.92 MHz grade  default, 1, 3 to 6, 8, 11, 12, 14, 16, 19  12     127 of 153  0           28,758 to 33,932
-=================  =========================================  =====  ==========  ==========  ====================
+=================  =================================================  =====  ==========  ==========  ====================
+layout             seeds                                              draws  windows     violations  stock markers a draw
+=================  =================================================  =====  ==========  ==========  ====================
+base               default, 1 to 22                                   23     139 of 153  0           28,872 to 35,835
+ECO revision       default, 1 to 16, 18 to 21                         21     136 of 153  0           29,582 to 35,852
+1105.92 MHz grade  default, 1, 3 to 6, 8, 11, 12, 14 to 16, 18 to 20  15     132 of 153  0           28,758 to 34,302
+=================  =================================================  =====  ==========  ==========  ====================
 
 No draw found a marker outside the stock classes, so nothing needed a fix
 in the flow.
@@ -78,10 +78,16 @@ A seed draws mostly the same windows on every layout, but not exactly:
   1105.92 MHz grade instead.
 - Seed 14 drew window 7,3 on the base and 16,3 on the 1105.92 MHz grade
   instead.
+- Seed 15 drew windows 1,1 8,7 9,7 7,8 on the base and 13,2 6,5 3,6 9,8 on the
+  1105.92 MHz grade instead.
 - Seed 16 drew windows 6,2 11,2 7,3 8,7 on the base and 12,1 15,4 14,6 6,7 on
   the 1105.92 MHz grade instead.
+- Seed 18 drew windows 8,2 4,4 1,7 10,7 8,8 on the base and 12,2 9,3 10,3 9,4
+  3,6 on the 1105.92 MHz grade instead.
 - Seed 19 drew windows 8,5 0,6 4,6 on the base and 2,3 6,5 11,5 on the 1105.92
   MHz grade instead.
+- Seed 20 drew windows 0,3 8,4 8,7 9,7 on the base and 8,0 0,2 11,6 14,6 on
+  the 1105.92 MHz grade instead.
 
 The draw therefore also depends on the layout, and the windows of a seed
 are known only after it has run on that layout. The grade was placed anew,
@@ -132,6 +138,12 @@ seed  layout             new windows  windows after  violations  stock markers  
 20    base               1            135            0           33,354         852
 12    1105.92 MHz grade  2            127            0           33,932         765
 20    ECO revision       1            135            0           33,358         783
+15    1105.92 MHz grade  1            128            0           34,302         972
+21    base               1            136            0           32,993         862
+18    1105.92 MHz grade  2            130            0           32,409         891
+21    ECO revision       1            136            0           33,001         862
+20    1105.92 MHz grade  2            132            0           31,765         704
+22    base               3            139            0           32,205         640
 ====  =================  ===========  =============  ==========  =============  =============
 
 Base seed 13 had run before, on the same layout, and is counted as it stands.
@@ -143,7 +155,23 @@ In each map, row 8 is the north edge and column 0 the west edge. A ``#``
 marks a window that some draw of that layout checked, and a ``.`` one that
 none did.
 
-The base (135 of 153 windows)::
+The base (139 of 153 windows)::
+
+    8  ...#############.
+    7  #################
+    6  #################
+    5  #################
+    4  #################
+    3  #################
+    2  #########.#######
+    1  ###.###.######..#
+    0  ..#.#.#######.###
+       01234567890123456
+
+No draw of the base reached 14 windows (column,row): 0,0 1,0 3,0 5,0 13,0 3,1
+7,1 14,1 15,1 9,2 0,8 1,8 2,8 16,8.
+
+The ECO revision (136 of 153 windows)::
 
     8  ...############..
     7  ################.
@@ -153,44 +181,28 @@ The base (135 of 153 windows)::
     3  #################
     2  #########.#######
     1  ###.###.#####...#
-    0  ..#.#.######..###
+    0  ..#.#.#######.###
        01234567890123456
 
-No draw of the base reached 18 windows (column,row): 0,0 1,0 3,0 5,0 12,0 13,0
-3,1 7,1 13,1 14,1 15,1 9,2 16,7 0,8 1,8 2,8 15,8 16,8.
+No draw of the ECO revision reached 17 windows (column,row): 0,0 1,0 3,0 5,0
+13,0 3,1 7,1 13,1 14,1 15,1 9,2 16,7 0,8 1,8 2,8 15,8 16,8.
 
-The ECO revision (135 of 153 windows)::
+The 1105.92 MHz grade (132 of 153 windows)::
 
     8  ...############..
-    7  ################.
-    6  #################
-    5  #################
-    4  #################
-    3  #################
-    2  #########.#######
-    1  ###.###.#####...#
-    0  ..#.#.######..###
-       01234567890123456
-
-No draw of the ECO revision reached 18 windows (column,row): 0,0 1,0 3,0 5,0
-12,0 13,0 3,1 7,1 13,1 14,1 15,1 9,2 16,7 0,8 1,8 2,8 15,8 16,8.
-
-The 1105.92 MHz grade (127 of 153 windows)::
-
-    8  ...#.##########..
-    7  .##############..
+    7  ###############..
     6  .################
-    5  ###############.#
+    5  #################
     4  #################
     3  #################
-    2  ##.##############
+    2  #################
     1  #.#.###.#####...#
-    0  ..#....#####..###
+    0  ..#.#..#####..###
        01234567890123456
 
-No draw of the 1105.92 MHz grade reached 26 windows (column,row): 0,0 1,0 3,0
-4,0 5,0 6,0 12,0 13,0 1,1 3,1 7,1 13,1 14,1 15,1 2,2 15,5 0,6 0,7 15,7 16,7
-0,8 1,8 2,8 4,8 15,8 16,8.
+No draw of the 1105.92 MHz grade reached 21 windows (column,row): 0,0 1,0 3,0
+5,0 6,0 12,0 13,0 1,1 3,1 7,1 13,1 14,1 15,1 0,6 15,7 16,7 0,8 1,8 2,8 15,8
+16,8.
 
 The draws favour the rows of standard cells. Most unchecked windows lie in
 the macro row (rows 0 and 1, below 19.3 um), which holds the ten macros, the
