@@ -196,4 +196,6 @@ are covered in release 1.1. The tests are runs of the testbench, chosen with ``+
        the windows never drawn. Further ``--seed`` draws ran on both 1.0
        layouts and on the grade.
      - The DRC coverage record, which gives the seeds, the windows covered
-       and every marker outside the stock classes
+       and every marker outside the stock classes: 40 draws of each layout,
+       0 violations, 147 of 153 windows on each 1.0 layout and 143 on the
+       grade; the windows never drawn stay listed as open

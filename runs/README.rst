@@ -52,8 +52,8 @@ e4     e3's layout, bench with the reset       SIGNOFF PASS,          `Convergen
        width fix                               recorded
 r16    the base with the bench of e4           SIGNOFF PASS,          this table
                                                recorded
-d1-dN  the DRC deck on further windows         0 violations in        `DRC coverage <drc.rst>`_
-                                               every draw
+d1-dN  the DRC deck on further windows,        0 violations in        `DRC coverage <drc.rst>`_
+       40 draws of each layout                 every draw
 b1-b2  the release bars on both revisions      SIGNOFF PASS on both   `Release bars <release.rst>`_
 v1     ``make views`` on both revisions        every view read back   `Hand-off views <views.rst>`_
 c1     ``make signoff`` from a clean checkout  see the record         `Release bars <release.rst>`_

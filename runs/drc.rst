@@ -43,13 +43,17 @@ exits with status 3 when there is one.
 Results
 -------
 
-=================  =================================================  =====  ==========  ==========  ====================
-layout             seeds                                              draws  windows     violations  stock markers a draw
-=================  =================================================  =====  ==========  ==========  ====================
-base               default, 1 to 22                                   23     139 of 153  0           28,872 to 35,835
-ECO revision       default, 1 to 16, 18 to 21                         21     136 of 153  0           29,582 to 35,852
-1105.92 MHz grade  default, 1, 3 to 6, 8, 11, 12, 14 to 16, 18 to 20  15     132 of 153  0           28,758 to 34,302
-=================  =================================================  =====  ==========  ==========  ====================
+=================  ================  =====  ==========  ==========  ====================
+layout             seeds             draws  windows     violations  stock markers a draw
+=================  ================  =====  ==========  ==========  ====================
+base               default, 1 to 39  40     147 of 153  0           28,791 to 35,835
+ECO revision       default, 1 to 39  40     147 of 153  0           28,795 to 35,852
+1105.92 MHz grade  default, 1 to 39  40     143 of 153  0           28,758 to 34,302
+=================  ================  =====  ==========  ==========  ====================
+
+Every layout has had 40 draws, the number at which the draws stop when
+windows are left. Six windows of each 1.0 layout and ten of the grade were
+never drawn (see the maps below).
 
 No draw found a marker outside the stock classes, so nothing needed a fix
 in the flow.
@@ -88,6 +92,42 @@ A seed draws mostly the same windows on every layout, but not exactly:
   MHz grade instead.
 - Seed 20 drew windows 0,3 8,4 8,7 9,7 on the base and 8,0 0,2 11,6 14,6 on
   the 1105.92 MHz grade instead.
+- Seed 23 drew windows 7,5 7,8 on the base and 16,3 3,7 on the 1105.92 MHz
+  grade instead.
+- Seed 24 drew windows 2,2 8,7 15,7 12,8 on the base and 10,2 2,4 9,4 10,8 on
+  the 1105.92 MHz grade instead.
+- Seed 25 drew windows 2,2 4,3 3,5 13,6 12,7 on the base and 9,2 13,2 15,2 9,3
+  6,6 on the 1105.92 MHz grade instead.
+- Seed 26 drew windows 7,4 14,4 0,6 0,7 1,7 on the base and 13,1 15,2 6,3 8,6
+  11,6 on the 1105.92 MHz grade instead.
+- Seed 27 drew windows 7,0 4,2 4,7 8,7 on the base and 8,1 9,2 9,3 9,8 on the
+  1105.92 MHz grade instead.
+- Seed 28 drew windows 6,0 0,1 0,7 on the base and 10,2 9,3 11,7 on the
+  1105.92 MHz grade instead.
+- Seed 29 drew windows 7,0 13,3 9,7 on the base and 13,2 10,4 11,6 on the
+  1105.92 MHz grade instead.
+- Seed 30 drew windows 11,2 4,3 on the base and 13,2 11,4 on the 1105.92 MHz
+  grade instead.
+- Seed 31 drew windows 3,5 15,5 14,7 on the base and 8,0 3,6 11,8 on the
+  1105.92 MHz grade instead.
+- Seed 32 drew windows 7,0 3,1 0,6 on the base and 13,1 9,3 11,3 on the
+  1105.92 MHz grade instead.
+- Seed 33 drew windows 5,2 1,6 7,8 on the base and 11,4 12,4 6,5 on the
+  1105.92 MHz grade instead.
+- Seed 34 drew windows 7,5 15,7 on the base and 11,5 12,5 on the 1105.92 MHz
+  grade instead.
+- Seed 35 drew window 6,8 on the base and 6,6 on the 1105.92 MHz grade
+  instead.
+- Seed 36 drew windows 0,5 8,7 9,7 on the base and 10,1 9,4 6,6 on the 1105.92
+  MHz grade instead.
+- Seed 37 drew windows 7,1 13,5 7,8 on the base and 5,4 10,4 5,5 on the
+  1105.92 MHz grade instead.
+- Seed 38 drew windows 1,2 8,5 1,7 15,8 on the base and 9,3 1,4 6,5 2,6 on the
+  1105.92 MHz grade instead.
+- Seed 39 drew windows 5,0 0,5 13,5 12,7 15,7 on the base and 13,0 5,1 11,4
+  6,7 11,8 on the 1105.92 MHz grade instead.
+
+Seeds 23 to 39 drew the same windows on the ECO revision as on the base.
 
 The draw therefore also depends on the layout, and the windows of a seed
 are known only after it has run on that layout. The grade was placed anew,
@@ -101,7 +141,8 @@ Draws after seed 12
 -------------------
 
 New windows are those that no earlier draw of the same layout had reached.
-The wall time is that of the whole command, with two draws running at once.
+The wall time is that of the whole command, with two draws running at once
+up to base seed 22 and four at once from grade seed 2 on.
 
 ====  =================  ===========  =============  ==========  =============  =============
 seed  layout             new windows  windows after  violations  stock markers  wall time (s)
@@ -144,9 +185,80 @@ seed  layout             new windows  windows after  violations  stock markers  
 21    ECO revision       1            136            0           33,001         862
 20    1105.92 MHz grade  2            132            0           31,765         704
 22    base               3            139            0           32,205         640
+2     1105.92 MHz grade  0            132            0           33,690         924
+9     1105.92 MHz grade  0            132            0           32,712         923
+7     1105.92 MHz grade  0            132            0           33,483         945
+10    1105.92 MHz grade  0            132            0           34,091         899
+13    1105.92 MHz grade  1            133            0           31,149         865
+21    1105.92 MHz grade  2            135            0           31,860         830
+17    1105.92 MHz grade  0            135            0           28,987         865
+22    1105.92 MHz grade  2            137            0           31,100         867
+17    ECO revision       0            136            0           28,877         1004
+22    ECO revision       3            139            0           32,225         987
+23    base               0            139            0           33,469         1065
+23    ECO revision       0            139            0           33,487         1058
+24    base               1            140            0           31,278         937
+23    1105.92 MHz grade  1            138            0           32,057         974
+24    ECO revision       1            140            0           31,283         912
+24    1105.92 MHz grade  1            139            0           31,959         969
+25    base               0            140            0           31,857         934
+25    1105.92 MHz grade  1            140            0           31,105         889
+25    ECO revision       0            140            0           31,867         929
+26    base               1            141            0           31,188         886
+26    ECO revision       1            141            0           31,207         939
+26    1105.92 MHz grade  1            141            0           31,451         922
+27    base               0            141            0           32,438         933
+27    ECO revision       0            141            0           32,449         926
+27    1105.92 MHz grade  0            141            0           31,744         944
+28    base               0            141            0           30,644         945
+28    ECO revision       0            141            0           30,657         952
+28    1105.92 MHz grade  0            141            0           31,572         958
+29    base               2            143            0           28,791         788
+29    ECO revision       2            143            0           28,795         792
+29    1105.92 MHz grade  1            142            0           30,487         822
+30    base               1            144            0           34,436         815
+30    ECO revision       1            144            0           34,438         869
+30    1105.92 MHz grade  1            143            0           33,674         876
+31    base               0            144            0           34,199         919
+31    ECO revision       0            144            0           34,210         989
+32    base               1            145            0           31,975         958
+31    1105.92 MHz grade  0            143            0           33,112         1012
+32    ECO revision       1            145            0           31,984         970
+32    1105.92 MHz grade  0            143            0           31,747         969
+33    base               0            145            0           32,489         986
+33    ECO revision       0            145            0           32,521         1001
+33    1105.92 MHz grade  0            143            0           33,280         1002
+34    base               0            145            0           32,835         915
+34    ECO revision       0            145            0           32,858         823
+34    1105.92 MHz grade  0            143            0           32,869         848
+35    base               0            145            0           34,317         915
+35    ECO revision       0            145            0           34,332         873
+35    1105.92 MHz grade  0            143            0           33,358         968
+36    base               0            145            0           33,800         924
+36    ECO revision       0            145            0           33,802         959
+36    1105.92 MHz grade  0            143            0           33,318         936
+37    ECO revision       1            146            0           30,648         779
+37    base               1            146            0           30,642         801
+37    1105.92 MHz grade  0            143            0           32,791         802
+38    base               0            146            0           33,864         806
+38    ECO revision       0            146            0           33,884         806
+38    1105.92 MHz grade  0            143            0           33,326         840
+39    base               1            147            0           31,754         804
+39    ECO revision       1            147            0           31,771         827
+39    1105.92 MHz grade  0            143            0           31,041         766
 ====  =================  ===========  =============  ==========  =============  =============
 
 Base seed 13 had run before, on the same layout, and is counted as it stands.
+
+The folders of the draws up to base seed 22 were lost when the build cache
+was cleared, so their windows are those that this record gave when they
+were mapped. The layouts were then rebuilt from commit 598d23d: the three
+``final.def`` files have the same SHA-256 as before (``1a6d2e63...``,
+``bfd27c92...`` and ``f84b50ac...``), so the later draws checked the same
+layouts. Their rows count new windows against the maps of the earlier
+draws. Five further draws of the grade (seeds 101 to 105) had run before
+the cache was cleared and passed, but were never mapped, so they are not
+counted here.
 
 Maps
 ----
@@ -155,59 +267,61 @@ In each map, row 8 is the north edge and column 0 the west edge. A ``#``
 marks a window that some draw of that layout checked, and a ``.`` one that
 none did.
 
-The base (139 of 153 windows)::
+The base (147 of 153 windows)::
 
-    8  ...#############.
+    8  .###############.
     7  #################
     6  #################
     5  #################
     4  #################
     3  #################
-    2  #########.#######
-    1  ###.###.######..#
-    0  ..#.#.#######.###
+    2  #################
+    1  ###############.#
+    0  ..#.#############
        01234567890123456
 
-No draw of the base reached 14 windows (column,row): 0,0 1,0 3,0 5,0 13,0 3,1
-7,1 14,1 15,1 9,2 0,8 1,8 2,8 16,8.
+No draw of the base reached 6 windows (column,row): 0,0 1,0 3,0 15,1 0,8 16,8.
 
-The ECO revision (136 of 153 windows)::
+The ECO revision (147 of 153 windows)::
 
-    8  ...############..
-    7  ################.
+    8  .###############.
+    7  #################
     6  #################
     5  #################
     4  #################
     3  #################
-    2  #########.#######
-    1  ###.###.#####...#
-    0  ..#.#.#######.###
+    2  #################
+    1  ###############.#
+    0  ..#.#############
        01234567890123456
 
-No draw of the ECO revision reached 17 windows (column,row): 0,0 1,0 3,0 5,0
-13,0 3,1 7,1 13,1 14,1 15,1 9,2 16,7 0,8 1,8 2,8 15,8 16,8.
+No draw of the ECO revision reached 6 windows (column,row): 0,0 1,0 3,0 15,1
+0,8 16,8.
 
-The 1105.92 MHz grade (132 of 153 windows)::
+The 1105.92 MHz grade (143 of 153 windows)::
 
-    8  ...############..
-    7  ###############..
-    6  .################
+    8  .###############.
+    7  ###############.#
+    6  #################
     5  #################
     4  #################
     3  #################
     2  #################
-    1  #.#.###.#####...#
-    0  ..#.#..#####..###
+    1  #.#####.#######.#
+    0  ..#.#.###########
        01234567890123456
 
-No draw of the 1105.92 MHz grade reached 21 windows (column,row): 0,0 1,0 3,0
-5,0 6,0 12,0 13,0 1,1 3,1 7,1 13,1 14,1 15,1 0,6 15,7 16,7 0,8 1,8 2,8 15,8
-16,8.
+No draw of the 1105.92 MHz grade reached 10 windows (column,row): 0,0 1,0 3,0
+5,0 1,1 7,1 15,1 15,7 0,8 16,8.
 
-The draws favour the rows of standard cells. Most unchecked windows lie in
-the macro row (rows 0 and 1, below 19.3 um), which holds the ten macros, the
-channels between the pairs and their tap cells. The check takes the macros
-as black boxes from their LEF pins.
+The draws favour the rows of standard cells. The windows never drawn lie in
+the die's corners (0,0, 0,8 and 16,8), in the macro row (rows 0 and 1,
+below 19.3 um), which holds the ten macros, the channels between the pairs
+and their tap cells, and, on the grade alone, at 15,7 by the east edge. The
+check takes the macros as black boxes from
+their LEF pins. These windows stay unchecked by the sign-off's DRC: 40 draws
+of each layout did not reach them, and a draw cannot be pointed at a
+window.
 
 The ECO's new cells lie in ten windows (1,4 16,4 0,5 16,5 14,6 16,6 1,7 2,7
 14,7 15,7, as column,row). The ECO draws reached all ten.
