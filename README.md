@@ -138,8 +138,11 @@ release 1.1:
 - The hand-off SDCs stand alone: the reference pin of every port delay is
   written out, and the read-back times each mode without the sign-off's
   helper file within 0.1 ps of the sign-off (case U2, runs/views.rst).
-- The DRC windows that no draw had reached were drawn further, and the
-  mapping script is kept (case U3, runs/drc.rst).
+- The DRC windows were drawn further, to 40 draws of each layout (seeds
+  default and 1 to 39), with 0 violations and no marker outside the stock
+  classes in any draw. The draws reached 147 of the 153 windows on each 1.0
+  layout and 143 on the grade, and the mapping script is kept (case U3,
+  runs/drc.rst; recorded in commit dec98b9).
 
 Closed in release 1.0:
 
@@ -158,8 +161,11 @@ Closed in release 1.0:
 Open or not done:
 
 - DRC: each sign-off run checks 36 of the die's 153 windows, and `--seed`
-  draws others. The windows that the draws reached on each layout, and the
-  ones they did not, are in runs/drc.rst.
+  draws others. After 40 draws of each layout, six windows of each 1.0
+  layout (0,0 1,0 3,0 15,1 0,8 16,8, as column,row) and ten of the grade
+  (those and 5,0 1,1 7,1 15,7) were never checked by the sign-off's DRC:
+  the die's corners and the macro row. A draw cannot be pointed at a
+  window (runs/drc.rst).
 - Two mutants survive the bench in every configuration (runs/mutants.rst).
   Mutant 23, a MAC write at edge 8 that an adder result no longer cancels,
   can only show under a program that breaks program rule 2; a property
