@@ -65,3 +65,13 @@ define synthesize_patch
 	@mv $(3).tmp $(3)
 	@grep -E '^\s+[0-9]+\s+[0-9.]+ cells' $(basename $(3)).txt | sed 's/^ */synthesis: patch of /'
 endef
+
+# Synthesize the patch module $(2) from the RTL $(1) under the constraints $(4) into the netlist $(3),
+# from the library cells $(5) alone
+define synthesize_spares
+	@mkdir -p $(dir $(3))
+	@$(SYNTH) tools/synth_spares.tcl $(3).tmp $(basename $(3)).txt $(2) $(4) "$(5)" $(1) > $(basename $(3)).log 2>&1 \
+		|| { tail -20 $(basename $(3)).log; exit 1; }
+	@mv $(3).tmp $(3)
+	@grep -E '^\s+[0-9]+\s+[0-9.]+ cells' $(basename $(3)).txt | sed 's/^ */synthesis: patch of /'
+endef
