@@ -42,7 +42,7 @@ $(ECO_PATCH): $(ECO_BUILD)/patch/inputs.sha256
 
 # Patch the routed base and route the changed nets
 $(ECO_FLOW)/stamps/eco.sha256: $(BASE_FINAL) $(ECO_PATCH) FORCE
-	$(call digest,$(FLOW_DIR)/eco.tcl $(FLOW_SHARED) $(BASE_FINAL) $(ECO_PATCH),$(FLOW_WORDS))
+	$(call digest,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_SHARED) $(BASE_FINAL) $(ECO_PATCH),$(FLOW_WORDS))
 
 ifneq ($(FLOW_OUT),$(ECO_FLOW))
 $(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/stamps/eco.sha256
