@@ -21,6 +21,7 @@ include tests/mutants.mk
 include flow/loops.mk
 include flow/views.mk
 include grade/grade.mk
+include grade/grade_eco.mk
 
 # Results of the flow that the checks read
 PLACED_DEF ?= $(BUILD)/flow/placed.def

@@ -1,6 +1,6 @@
 # Hand-off views of exu
 
-VIEWS_REVISIONS ?= base eco exu_1106
+VIEWS_REVISIONS ?= base eco exu_1106 exu_1106_eco
 VIEWS_OUT = $(BUILD)/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
@@ -8,8 +8,8 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_COMMON = $(FLOW_DIR)/config.tcl $(FLOW_DIR)/views.tcl
 
 # Each revision's database folder, functional constraints and sign-off
-# report. A revision without constraints of its own takes $(FUNC_SDC), and
-# the scan shift mode is $(SHIFT_SDC) in every revision. The read-back
+# report. A revision without constraints of its own takes $(FUNC_SDC) and
+# $(SHIFT_SDC). The read-back
 # compares each mode's timing with the figures of the sign-off report, whose
 # run must have signed off the same final.def: point VIEWS_SIGNOFF_REVISION
 # at it, for example make VIEWS_SIGNOFF_exu_1106=build/signoff-g3/report.json.
@@ -17,13 +17,18 @@ VIEWS_COMMON = $(FLOW_DIR)/config.tcl $(FLOW_DIR)/views.tcl
 VIEWS_DB_base = $(BUILD)/flow
 VIEWS_DB_eco = $(BUILD)/eco/flow
 VIEWS_DB_exu_1106 = $(BUILD)/exu_1106/flow
+VIEWS_DB_exu_1106_eco = $(BUILD)/exu_1106/eco/flow
 VIEWS_FUNC_SDC_exu_1106 = constraints/exu_1106_func.sdc
+VIEWS_FUNC_SDC_exu_1106_eco = constraints/exu_1106_func.sdc
+VIEWS_SHIFT_SDC_exu_1106 = constraints/exu_1106_shift.sdc
+VIEWS_SHIFT_SDC_exu_1106_eco = constraints/exu_1106_shift.sdc
 VIEWS_SIGNOFF_base ?= $(BUILD)/signoff-full/report.json
 VIEWS_SIGNOFF_eco ?= $(BUILD)/signoff-eco/report.json
 VIEWS_SIGNOFF_exu_1106 ?= $(BUILD)/signoff-exu_1106/report.json
+VIEWS_SIGNOFF_exu_1106_eco ?= $(BUILD)/signoff-exu_1106_eco/report.json
 
 # The source constraints of the mode $(2) in the revision $(1)
-views_sdc = $(if $(filter func,$(2)),$(or $(VIEWS_FUNC_SDC_$(1)),$(FUNC_SDC)),$(SHIFT_SDC))
+views_sdc = $(if $(filter func,$(2)),$(or $(VIEWS_FUNC_SDC_$(1)),$(FUNC_SDC)),$(or $(VIEWS_SHIFT_SDC_$(1)),$(SHIFT_SDC)))
 
 # The name of the sign-off run of the revision $(1): its folder without
 # the prefix signoff- or signoff-eco-, such as r16 or e4

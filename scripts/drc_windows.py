@@ -149,6 +149,25 @@ def read_report(folder):
     return markers, stock, other_failures
 
 
+def read_wanted(path, columns, rows):
+    wanted = set()
+    try:
+        with open(path) as text:
+            for number, line in enumerate(text, 1):
+                match = re.match(r"^(\d+),(\d+)(\s+\d+)?\s*$", line)
+                if not match:
+                    raise MapError("%s line %d: cannot read the window '%s'" % (path, number, line.rstrip()))
+                window = (int(match.group(1)), int(match.group(2)))
+                if not (window[0] < columns and window[1] < rows):
+                    raise MapError("%s line %d: the window %d,%d lies off the grid" % ((path, number) + window))
+                wanted.add(window)
+    except OSError as error:
+        raise MapError("%s: cannot read the windows (%s)" % (path, error.strerror))
+    if not wanted:
+        raise MapError("%s: no windows" % path)
+    return wanted
+
+
 def window_of(box, die_text, columns, rows):
     left, bottom, right, top = (float(value) for value in die_text.split())
     centre_x = (box[0] + box[2]) / 2 - left
@@ -176,12 +195,14 @@ def main():
     parser.add_argument("--columns", type=int, default=17)
     parser.add_argument("--rows", type=int, default=9)
     parser.add_argument("-j", "--jobs", type=int, default=1, help="files read at once")
+    parser.add_argument("--windows", help="file of windows that the draws must reach, one 'column,row' a line")
     options = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
     drawn = set()
     marker_total = 0
     try:
+        wanted = read_wanted(options.windows, options.columns, options.rows) if options.windows else None
         with ProcessPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             for folder in options.folders:
                 name = os.path.basename(os.path.normpath(folder))
@@ -234,6 +255,10 @@ def main():
     undrawn = [(column, row) for row in range(options.rows) for column in range(options.columns)
                if (column, row) not in drawn]
     print("never drawn (%d): %s" % (len(undrawn), " ".join("%d,%d" % window for window in undrawn)))
+    if wanted is not None:
+        missing = sorted(wanted - drawn, key=lambda window: (window[1], window[0]))
+        print("listed windows drawn: %d of %d" % (len(wanted) - len(missing), len(wanted)))
+        print("listed windows never drawn (%d): %s" % (len(missing), " ".join("%d,%d" % window for window in missing)))
     return 3 if marker_total else 0
 
 
