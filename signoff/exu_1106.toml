@@ -17,7 +17,7 @@ reason = "The 1105.92 MHz grade keeps the ports, pin shapes, pin order and outli
 name = "func"
 sdc = ["constraints/exu_1106_func.sdc"]
 
-# Scan shift runs at 100 MHz in every grade, so the grade shares the base's constraints of that mode
+# Scan shift runs at 100 MHz in every grade; the grade bounds its crossings and resets to its own core_clk period
 [[mode]]
 name = "shift"
-sdc = ["constraints/exu_shift.sdc"]
+sdc = ["constraints/exu_1106_shift.sdc"]
