@@ -31,7 +31,7 @@ PLACED_NETLIST ?= $(BUILD)/flow/placed.v
 CHECK_LANES = base bench grade
 CHECK_STEPS_base = tools synth place equiv-place early floorplan-check
 CHECK_STEPS_bench = bench eco-bench
-CHECK_STEPS_grade = grade-synth grade-place grade-equiv-place grade-early grade-floorplan-check
+CHECK_STEPS_grade = grade-synth grade-place grade-equiv-place grade-early grade-floorplan-check grade-eco-patch
 CHECK_NEEDS_synth = tools
 CHECK_NEEDS_place = synth
 CHECK_NEEDS_equiv-place = place
@@ -47,7 +47,7 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: loops
 .PHONY: all synth cell-mix equiv equiv-synth equiv-place bench early early-synth check signoff FORCE
 
-all: synth equiv layout eco grade-synth grade-equiv grade-layout
+all: synth equiv layout eco grade-synth grade-equiv grade-layout grade-eco
 
 # Refresh the digest $@ of the files $(1) and the words $(2), touching it only when either changes
 define digest
@@ -159,6 +159,8 @@ signoff: all
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run $(GRADE_CONFIG) -j 8 --out $(BUILD)/signoff-$(GRADE) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	signoff run $(GRADE_ECO_CONFIG) -j 8 --out $(BUILD)/signoff-$(GRADE_ECO) || status=1; \
+	$(MAKE) --no-print-directory grade-eco-own-checks || status=1; \
 	test $$status -eq 0
 
 FORCE:

@@ -9,7 +9,9 @@ throughput or sign-off margin suffers. Cases R1 to R8 come from a first
 reading and S1 to S5 from a second reading of the revised architecture. T1
 was found later, by the sign-off's gate-level runs from random power-up
 states. U1 to U3 come from the review of release 1.0's implementation, and
-are covered in release 1.1. The tests are runs of the testbench, chosen with ``+test=NAME``.
+are covered in release 1.1. W1 to W5 come from the review of release 1.1,
+and are covered in release 1.2. The tests are runs of the testbench, chosen
+with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +201,63 @@ are covered in release 1.1. The tests are runs of the testbench, chosen with ``+
        and every marker outside the stock classes: 40 draws of each layout,
        0 violations, 147 of 153 windows on each 1.0 layout and 143 on the
        grade; the windows never drawn stay listed as open
+   * - W1
+     - The grade's spares were placed where late changes are likely, but
+       were never counted against the gates that the one known pending
+       change, the convergent rounding, needs in the spare functions. Its
+       sticky OR alone takes about 26 two-input gates a lane, and a lane's
+       own group holds 17 spare gates.
+     - high
+     - ``make grade-eco-count`` counts the patch, synthesized onto the spare
+       functions, against the spares of each lane and of the die, with a
+       bound on input joins, and gives each set's timing budget. The count
+       shows that no metal-only change on these spares can build the
+       rounding (120 joins needed, 99 available), so the grade's ECO
+       revision adds new cells and its base-layer items stay pending. The
+       spare mix of a later grade must be set by this count.
+     - The count in the grade's ECO record, written before the first ECO
+       run, and the metal-only runs ge1 to ge3, which stop with 92, 72 and
+       57 gates that no spare can take
+   * - W2
+     - The spare flops take the clock but sit off the scan chains, and
+       nothing could join one to a chain in metal, so a change that used one
+       would leave a flop that scan cannot reach.
+     - medium
+     - ``flow/eco_scan_join.tcl`` joins a used spare flop to the nearest
+       link of a chain on its own clock, never at a chain's end or after a
+       synchronizer's first stage, and rewrites the chain report. The ECO
+       stage calls it for every spare flop that it uses.
+     - ``make grade-scan-join``, which joins a lane 0 spare flop on a
+       scratch copy of the grade and shifts through all 8 chains (chain 5
+       grows from 758 to 759 flops); the same netlist with the old chain
+       report fails on chain 5
+   * - W3
+     - No committed picture showed where the spares lie; the layout
+       pictures were of placement only.
+     - low
+     - ``make grade-eco-picture`` draws the grade's ECO layout with the
+       used spares, the free spares, the new cells and the changed nets
+       marked.
+     - The committed picture of the grade's ECO revision
+   * - W4
+     - The grade's global-route overflow rose from that of the base, with
+       its peak over the ``st`` macro pair where both operand-select spare
+       groups sit, so a metal-only change there has fewer free tracks.
+     - medium
+     - ``make grade-eco-wiring`` routes the grade and its ECO revision
+       globally afresh with the same settings, counts the overflow on both,
+       and counts the free tracks on M1 to M7 within 5 um of every used
+       spare and new cell.
+     - The wiring checks in the grade's ECO record
+   * - W5
+     - The grade shared the base's shift-mode constraints, which bound the
+       crossings and resets to 1017.25 ps and call it the functional
+       period; the grade's is 904.22 ps. The functional mode binds the same
+       paths, so none escaped, but the constraints misstated the grade.
+     - low
+     - ``constraints/exu_1106_shift.sdc`` reads the base's shift
+       constraints and bounds the crossings and resets to 904.22 ps. The
+       grade's sign-off and hand-off views read it. The grade's layout,
+       built under the shared file, is unchanged.
+     - The grade's timing checks on its released layout under the new file
+       (run g4), and the grade's ECO sign-off

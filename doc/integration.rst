@@ -22,7 +22,8 @@ Views
 ``make views`` builds the views of every revision under
 ``build/views/REVISION/``, and ``make views-base`` or ``make views-eco`` builds
 one. The revisions are listed in ``VIEWS_REVISIONS`` (default ``base eco
-exu_1106``, where ``exu_1106`` is the 1105.92 MHz grade), and they read the
+exu_1106 exu_1106_eco``, where ``exu_1106`` is the 1105.92 MHz grade and
+``exu_1106_eco`` its ECO revision), and they read the
 sign-off reports that ``make signoff`` leaves, so run that first. Every revision has the same file names.
 
 ==================  ==============================================================
@@ -435,3 +436,25 @@ The grade's spare cells stand by each lane's accumulators, both operand
 selects and the register port, rather than in one room, and include spare
 flip-flops on ``core_clk``. They are tied off, and are not on the scan
 chains.
+
+Convergent rounding on the grade
+--------------------------------
+
+The grade's ECO revision ``exu_1106_eco`` rounds MAC write-back half to
+even, as the 983.04 MHz ECO revision does, and is built from the grade's
+routed layout (runs/grade_eco.rst). Its ports, pins, pin order, outline and
+clock tree are the grade's, which its sign-off checks against the grade's
+layout, so it takes the grade's place in your floorplan and the grade's
+abstract (``exu.lef``) serves both. Its netlist, parasitics, timing models,
+constraints and GDS are its own, in ``build/views/exu_1106_eco/``; its
+constraints are the grade's (``constraints/exu_1106_func.sdc`` and
+``constraints/exu_1106_shift.sdc``) with the reference pins of its own
+layout.
+
+It is not a metal-only change. Beside 22 spare gates wired in metal, it
+adds 98 cells, so its base layers differ from the grade's where those cells
+stand, and every layer from M1 to M7 with the vias from V1 to V6 carries
+changed wiring. V7, M8, V8 and M9 are the grade's: the power grid above M7
+is unchanged. Its worst setup slack at SS is +18.5 ps, on a rounding path
+of lane 1, against +44.5 ps for the grade; hold, power and IR drop are the
+grade's to within 0.1 ps, 0.1 mW and 0.01%.

@@ -78,3 +78,226 @@ lanes 0 to 2 (OA22 or OAI22), while lane 3 reads each set through its own
 gate (a NOR2 for set 0 and an inverter for set 1). The stage therefore
 finds each set's read load by its fan-out: the gate on the register's output
 whose fan-out reaches the write-back stage and no accumulator.
+
+The stage
+---------
+
+``make grade-eco-layout`` builds ``build/exu_1106/eco/flow/`` from the
+grade's routed database and its extraction, in four steps.
+
+1. ``make grade-eco-patch`` synthesizes ``eco/exu_round_eco.sv`` onto the
+   spare functions alone (``GRADE_PATCH_CELLS``), with the synthesis tool's
+   own restriction.
+2. ``flow/grade_eco.tcl`` wires the patch in, lane by lane. It moves each
+   set's read path load from the half bit to a new decision net, and gives
+   each gate a spare by this rule: gates are taken from the decision
+   backwards (the most critical first, since every path runs through the
+   last levels), and each takes the nearest free spare, by Manhattan
+   distance from the mean of the placed pins on its nets, that can stand
+   for it within the reach. A spare of the gate's own function comes
+   first, then a tie-off equivalent (an AO21 with B, or an OA21 with A2,
+   left on its tie-low net for an AND2, and a NAND2 or NOR2 with its inputs
+   joined for an inverter). The spares are found by query on their names
+   and masters, and their inputs leave the tie nets only where the patch
+   uses them. A used spare flop joins the nearest scan chain. With
+   ``GRADE_ECO_NEW_CELLS = 0`` the stage stops where a gate finds no spare,
+   as a metal-only change must; otherwise a new cell of the gate's function
+   stands at its place, the new cells are sized for setup with every other
+   cell held, the fill under them is cleared, they are legalized alone, and
+   the gaps are filled again.
+3. ``flow/eco_route.tcl`` routes the nets that gained or lost a pin, and
+   nothing else. Every other net, the clock tree's included, is held as
+   special wiring with its real widths and end extensions, the clock nets'
+   wider spacing is kept by thin blockages, and the routed nets are spliced
+   back into the patched layout, which is then compared net by net with the
+   input. The router must end with no violation.
+4. ``flow/grade_eco_finish.tcl`` writes ``final.def``, the netlist and the
+   extraction, and the base's rule streams the GDS.
+
+Runs
+----
+
+Slack is at SS for setup and at FF for hold. The estimates before routing
+take the grade's extraction for every net but the changed ones, which are
+estimated from placement.
+
+=====  ===================================  ===========================  ===============================
+run    change                               result                       cause and next step
+=====  ===================================  ===========================  ===============================
+ge1    metal-only, patch from every spare   stopped: 92 gates without a  104 AND2 needed, 4 in the die;
+       function (28 gates a lane), reach    spare (88 AND2, 4 AO21), 20  patch restructured without
+       20 um                                spares taken                 AND2 and OR2
+ge2    metal-only, patch without AND2 and   stopped: 72 gates without a  the lanes share groups, and 12
+       OR2 (30 gates a lane), reach 20 um   spare (44 NAND2, 20 NOR2,    of 30 gates a lane fit a group;
+                                            8 OA21), 48 spares taken     reach widened
+ge3    metal-only, ge2's patch, every       stopped: 57 gates without a  the count's bound: no metal-only
+       spare of the die within reach        spare (38 NAND2, 14 NOR2,    change exists; new cells allowed
+                                            5 OA21), 63 spares taken
+ge4    new cells where no spare, reach 20   48 spares, 72 new cells;     RVT x2 spares up to 20 um away
+       um                                   rounding paths -17.6 ps      on every level; not routed
+                                            before routing
+ge5    reach 10 um                          36 spares, 84 new cells;     first route left one M2
+                                            -5.7 ps before routing,      spacing violation and was
+                                            -0.1 ps after (flow)         stopped (a try at 6 um found no
+                                                                         access to a new cell's pin):
+                                                                         wires held over the cleared
+                                                                         fill cover new cells' pins, so
+                                                                         nets crossing new cells on M1
+                                                                         or M2 are routed again
+ge6    reach 6 um                           22 spares, 98 new cells,     sign-off: +18.5 ps, hold
+                                            311 nets routed, 0           +8.2 ps; fails base_layers, the
+                                            violations; flow +7.9 ps     cell goal and ``record``
+ge7    ge6's layout, ``--record``           see below                    the two base-layer items pending
+=====  ===================================  ===========================  ===============================
+
+ge1 to ge3 are the three metal-only attempts: the spares of the patch's
+own functions, a restructured patch on the plentiful NAND2 and NOR2 spares,
+and every spare of the die. Each stopped at the assignment, as the count
+foretold, so no metal-only layout was routed. The count of what an
+all-layer change adds is that of ge6: 98 new cells (53 NAND2, 26 NOR2, 14
+OA21, 4 AO21 and one inverter, sized by the stage to LVT and SLVT), with
+1,204 fill cells cleared under them. The 983.04 MHz revision's patch, built
+from the whole library with no spare, took 44 new cells.
+
+The reach of ge6 follows from the paths. In ge4 and ge5 the worst rounding
+paths ran through two or three x2 RVT spares in series, each 40 to 52 ps
+with its wire. A spare within 6 um of a gate's place costs little more than
+the new cell that would stand there, so ge6 keeps only those.
+
+Mapping
+-------
+
+``build/exu_1106/eco/flow/reports/eco_mapping.txt`` gives every gate of
+every lane. These are the 22 gates of ge6 that took a spare, with the
+distance from the spare to the mean of the placed pins on the gate's nets.
+The other 98 gates are new cells (25, 22, 25 and 26 in lanes 0 to 3).
+
+====  ========  ========  =======================================  ========
+lane  gate      function  spare                                    distance
+====  ========  ========  =======================================  ========
+0     ``_33_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_R_2``     2.9 um
+0     ``_37_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_R_1``     3.2 um
+0     ``_30_``  INV       ``spare_lane0_INVx2_ASAP7_75t_R_0``      5.7 um
+0     ``_34_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_R_0``    3.1 um
+0     ``_46_``  INV       ``spare_lane0_NAND2x2_ASAP7_75t_R_1``    2.4 um
+1     ``_44_``  OA21      ``spare_lane1_OA21x2_ASAP7_75t_R_1``     4.9 um
+1     ``_42_``  OA21      ``spare_lane1_OA21x2_ASAP7_75t_R_0``     2.4 um
+1     ``_43_``  AO21      ``spare_lane0_AO21x2_ASAP7_75t_R_1``     4.9 um
+1     ``_56_``  AO21      ``spare_lane0_AO21x2_ASAP7_75t_R_0``     5.4 um
+1     ``_33_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_R_1``     5.8 um
+1     ``_37_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_R_2``     2.8 um
+1     ``_40_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_R_0``     5.7 um
+1     ``_46_``  INV       ``spare_lane0_INVx2_ASAP7_75t_R_2``      1.3 um
+2     ``_43_``  AO21      ``spare_lane2_AO21x2_ASAP7_75t_R_0``     3.5 um
+2     ``_37_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_R_2``     5.9 um
+2     ``_30_``  INV       ``spare_lane2_INVx2_ASAP7_75t_R_1``      2.9 um
+2     ``_34_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_R_1``    5.4 um
+2     ``_46_``  INV       ``spare_lane2_INVx2_ASAP7_75t_R_0``      2.0 um
+3     ``_43_``  AO21      ``spare_lane3_AO21x2_ASAP7_75t_R_1``     5.5 um
+3     ``_30_``  INV       ``spare_lane2_NOR2x2_ASAP7_75t_R_0``     3.5 um
+3     ``_34_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_R_2``    5.5 um
+3     ``_46_``  INV       ``spare_lane3_INVx2_ASAP7_75t_R_1``      1.0 um
+====  ========  ========  =======================================  ========
+
+The spare gates left tied, by group: lane0 8 of 17, lane1 13, lane2 10,
+lane3 15, and all 9 of each of mac_operands, sb_operands and regport. No
+spare flop was used, so no chain changed.
+
+The stage listed 311 nets that gained or lost a pin: the 32 accumulator
+outputs of each lane, each set's half bit and decision, the patch's inner
+nets, the tie nets of the used spares, and 56 nets whose M1 or M2 wiring
+crossed a new cell. The sign-off counts 294 nets rerouted; the rest came
+out with the wiring that they had.
+
+Rounding paths
+--------------
+
+``make grade-eco-report`` times each set's read path on extracted
+parasitics, through the output of its read load (lanes 0 to 2 read both
+sets through one cell, so both sets give the same path). Setup is the worst
+path at SS, hold the worst at FF.
+
+====  ===================  ===================  ==================  ==================
+lane  setup, grade (g3)    setup, ECO (ge6)     hold, grade         hold, ECO
+====  ===================  ===================  ==================  ==================
+0     +67.3 ps             +25.0 ps             +60.0 ps            +69.9 ps
+1     +66.5 ps             +7.9 ps              +52.7 ps            +72.2 ps
+2     +78.9 ps             +21.7 ps             +76.6 ps            +94.1 ps
+3     +107.2 ps (set 1)    +13.8 ps (set 1)     +82.8 ps            +93.5 ps
+====  ===================  ===================  ==================  ==================
+
+These are the flow's extraction; the sign-off's own gave +18.5 ps on the
+worst, lane 1 (``accumulator0[15]`` to ``u_mac_slot.opb[27]``, through the
+bypass into the operand registers). The rounding paths are now the block's
+worst at SS; the grade's +44.5 ps elsewhere is unchanged. Lane 1 loses most
+because both of its last levels are spares (two OA21x2 in RVT), and lane 3
+has the least budget.
+
+Wiring
+------
+
+``make grade-eco-wiring`` routes the grade and its ECO revision globally
+afresh, with all their signal and clock nets and the flow's settings, and
+counts the overflow in 10 um tiles with ``scripts/congestion_map.py``. The
+grade's own report, from its routing stage, maps to 899 entries; a fresh
+route of its final layout gives 870, so both sides below are fresh routes.
+
+======  ================  ====
+layout  overflow entries  peak
+======  ================  ====
+grade   870               113
+ECO     911               108
+======  ================  ====
+
+Free tracks count the track positions on each layer whose line within 5 um
+of a changed cell no wire or via of any net covers (a window holds up to
+260 on M2, 278 on M3, 209 on M4 and M5 and 157 on M6 and M7). M1 is never
+free, since the rails cross every vertical M1 track, and M2 and M3 are
+nearly full over any 10 um; the room is on M4 and up. Least and median over
+the used spares and the new cells of each lane, before (the grade) and
+after (the ECO revision). "spares" are the used spares of a group, "new"
+the new cells of a lane.
+
+============  =====  ==========  ==========  ===========  ===========
+cells         count  M4 before   M4 after    M5 before    M5 after
+============  =====  ==========  ==========  ===========  ===========
+lane0 spares  9      26 / 38     23 / 33     93 / 118     93 / 110
+lane1 spares  4      27 / 44     24 / 39     95 / 120     94 / 114.5
+lane2 spares  7      36 / 43     35 / 38     128 / 146    124 / 145
+lane3 spares  2      43 / 49     46 / 49     136 / 137    141 / 141.5
+lane 0 new    25     36 / 54     32 / 41     126 / 136    115 / 127
+lane 1 new    22     32 / 70     27 / 59.5   104 / 138.5  98 / 130.5
+lane 2 new    25     39 / 82     35 / 72     136 / 153    133 / 157
+lane 3 new    26     45 / 63     41 / 50.5   135 / 140    136 / 141.5
+============  =====  ==========  ==========  ===========  ===========
+
+M6 and M7 keep at least 80 and 116 free tracks in every window.
+
+No changed cell sits near the operand-select groups over the ``st`` macro
+pair, whose spares the change did not need. The peak tiles lie over the
+macro pairs as before.
+
+Scan join
+---------
+
+No spare flop was used, so no chain changed in ge6, and the stage rewrote
+the chain report unchanged. ``make grade-scan-join`` shows the join once,
+on a scratch copy of the grade's routed database: it joins
+``spare_lane0_SDFHx1_ASAP7_75t_R_0`` to chain 5 between
+``u_mac_slot.held_carry[58]`` and
+``u_mac_slot.g_lane[0].u_lane.product_carry[27]`` (a link of 3.1 um, 2.7 um
+added), moves the second flop's SI to the spare's QN, puts the spare's SE on
+the scan enable of the nearer flop, and shifts through the netlist:
+
+::
+
+    chain 5: 758 -> 759 flops (changed)
+    scan-sim: chains of 759 757 757 757 757 759 757 78 flops
+      chain 5 passed, 64 bits back after 759 edges
+    PASS: scan shift through all 8 chains
+
+The same netlist with the grade's old chain report fails on chain 5 (43 of
+64 bits wrong). The join picks a link on the spare's own clock, never a
+chain's end, and never a link that leaves a synchronizer's first stage. The
+hold slack of the two new links, estimated from placement, was 12.1 and
+12.8 ps; a change that uses a spare flop must route and time them.
