@@ -90,11 +90,28 @@ dict for {clock literal} $references {
   puts "views: $mode $clock reference [lindex $literal 3], its clock arrival from the mean in ps [join $figures {, }]"
 }
 
-# Write the constraints with the source line and the calls replaced
-set handle [open $source_sdc]
-set lines [split [read -nonewline $handle] "\n"]
-close $handle
+# Read the constraints with every project file that they source written in
+# place, and the helper's source line kept for the step below
 set helper_path [file normalize $helper]
+proc constraint_lines {file} {
+  global helper_path
+  set handle [open $file]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+      set included [file join [file dirname $file] $name]
+      lappend result "# Constraints of $included"
+      lappend result {*}[constraint_lines $included]
+      lappend result "# End of $included"
+      continue
+    }
+    lappend result $line
+  }
+  return $result
+}
+set lines [constraint_lines $source_sdc]
 set text {}
 lappend text "# Hand-off constraints of exu, $mode mode, revision $revision, written by make views"
 lappend text "# (flow/views_resolve_sdc.tcl) from $source_sdc. They stand alone: the reference"
