@@ -177,3 +177,55 @@ grade-eco-picture: $(GRADE_ECO_LAYOUT)
 	@grep -E '^picture: wrote' $(GRADE_ECO_FLOW)/logs/picture.log
 
 .PHONY: grade-eco-wiring grade-eco-picture
+
+# DRC windows that hold the changed wiring, and how far the draws have reached them
+GRADE_ECO_DRAWS ?= $(wildcard $(BUILD)/signoff-$(GRADE_ECO) $(BUILD)/signoff-ge-drc-s*)
+
+grade-eco-windows: $(GRADE_ECO_LAYOUT)
+	@mkdir -p $(GRADE_ECO_FLOW)/logs
+	@FLOW_RESULTS=$(GRADE_ECO_FLOW) FLOW_WINDOWS_DEF=$(GRADE_ECO_LAYOUT) \
+		$(PNR) $(PNR_FLAGS) -log $(GRADE_ECO_FLOW)/logs/windows.log flow/eco_windows.tcl > /dev/null \
+		|| { grep -E '^FAIL|ERROR' $(GRADE_ECO_FLOW)/logs/windows.log; exit 1; }
+	@grep -E '^windows' $(GRADE_ECO_FLOW)/logs/windows.log
+	@$(VIEWS_PYTHON) scripts/drc_windows.py -j 4 --windows $(GRADE_ECO_FLOW)/reports/eco_windows.txt \
+		$(GRADE_ECO_DRAWS) | grep -v '^  windows'
+
+.PHONY: grade-eco-windows
+
+# Port trace of the sustained workload on the patched grade, edge by edge
+# against the 983.04 MHz ECO revision's netlist and RTL
+#
+# Every run takes the 983.04 MHz period, so that the asynchronous cfg_clk
+# meets the same core edges. scan_out is left out, because each layout
+# stitches its own chains and the RTL holds it low. The register port shows
+# its flops' power-up state until its reset acts, 0 in the RTL and 1 behind
+# the netlists' inverting flops. The bench judges that port from the fourth
+# cfg_clk edge, 88.1 ns in at the latest, so the comparison with the RTL
+# starts at core edge 90.
+GRADE_ECO_TRACE ?= $(BUILD)/trace-grade-eco
+GRADE_ECO_TRACE_JOBS = 4
+GRADE_ECO_TRACE_FROM = 90
+ECO_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DIR)/design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: grade-eco-trace grade-eco-trace-grade grade-eco-trace-eco grade-eco-trace-rtl
+
+grade-eco-trace-grade: eco-sources
+	@TRACE_JOBS=$(GRADE_ECO_TRACE_JOBS) TRACE_PERIOD=$(ECO_PERIOD) tests/netlist_trace.sh \
+		grade/design_eco.json $(GRADE_ECO_FLOW)/final.v $(GRADE_ECO_TRACE)/grade
+
+grade-eco-trace-eco: eco-sources
+	@TRACE_JOBS=$(GRADE_ECO_TRACE_JOBS) tests/netlist_trace.sh \
+		$(ECO_DIR)/design.json $(ECO_FLOW)/final.v $(GRADE_ECO_TRACE)/eco
+
+grade-eco-trace-rtl: eco-sources
+	@TRACE_JOBS=$(GRADE_ECO_TRACE_JOBS) TRACE_DESIGN=$(ECO_DIR)/design.json tests/workload_trace.sh $(GRADE_ECO_TRACE)/eco-rtl
+
+grade-eco-trace: grade-eco-trace-grade grade-eco-trace-eco grade-eco-trace-rtl
+	@status=0; \
+	echo "grade-eco-trace: the grade's ECO netlist against the 983.04 MHz ECO netlist"; \
+	tests/compare_trace.sh --no-scan --out $(GRADE_ECO_TRACE)/compare-netlist \
+		$(GRADE_ECO_TRACE)/eco $(GRADE_ECO_TRACE)/grade || status=1; \
+	echo "grade-eco-trace: the grade's ECO netlist against the 983.04 MHz ECO RTL"; \
+	tests/compare_trace.sh --no-scan --from $(GRADE_ECO_TRACE_FROM) --out $(GRADE_ECO_TRACE)/compare-rtl \
+		$(GRADE_ECO_TRACE)/eco-rtl $(GRADE_ECO_TRACE)/grade || status=1; \
+	test $$status -eq 0 && echo "grade-eco-trace: PASS" || { echo "grade-eco-trace: FAIL"; exit 1; }

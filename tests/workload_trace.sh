@@ -7,20 +7,28 @@ work=${1:?usage: tests/workload_trace.sh WORKDIR [RTL_FILE...]}
 shift
 cd "$root"
 mkdir -p "$work"
+rm -f "$work/run.log" "$work/trace.txt"
 
-# Take the sources, bench and core period from the design description.
-# RTL files given after the folder replace the description's, for a
-# patched copy of the RTL.
+# Take the sources, bench and core period from the design description,
+# design.json unless TRACE_DESIGN names another. TRACE_PERIOD replaces the
+# period, so that two revisions can run the same stimulus. Files given
+# after the folder replace the description's RTL, for a patched copy of
+# the RTL or a netlist with its cell models.
+design=${TRACE_DESIGN:-design.json}
+if [ ! -r "$design" ]; then
+  echo "workload_trace: no design description at $design"
+  exit 1
+fi
 mapfile -t files < <(python3 -c '
 import json, sys
-design = json.load(open("design.json"))
-print("\n".join((sys.argv[1:] or design["files"]) + design["bench"]["files"]))' "$@")
-period=$(python3 -c '
-import json
-print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+design = json.load(open(sys.argv[1]))
+print("\n".join((sys.argv[2:] or design["files"]) + design["bench"]["files"]))' "$design" "$@")
+period=${TRACE_PERIOD:-$(python3 -c '
+import json, sys
+print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")}
 timescale=$(python3 -c '
-import json
-print(json.load(open("design.json"))["bench"].get("timescale") or "1ns/1ps")')
+import json, sys
+print(json.load(open(sys.argv[1]))["bench"].get("timescale") or "1ns/1ps")' "$design")
 
 # Build
 echo "workload_trace: building the testbench (${#files[@]} files) in $work"
