@@ -104,6 +104,15 @@ edge (``make loops-trace``)::
     loops-trace: comparing 2729 lines with 2729 in tests/cases/base_trace.txt
     loops-trace: PASS
 
+The testbench's three-edge power-up reset, added later, moves the workload
+39 edges later (4,592 cycles), and the recorded trace no longer matched the
+bench. It was recorded again from the frozen RTL (``tests/record_trace.sh``)
+in release 1.2, and the direct form still matches it::
+
+    workload_trace: 2729 trace lines over 4592 cycles
+    loops-trace: comparing 2729 lines with 2729 in tests/cases/base_trace.txt
+    loops-trace: PASS
+
 All eleven bench runs of the design description also pass on the direct form
 (``make loops-bench``, "11 passed, 0 failed").
 
