@@ -23,10 +23,10 @@ exu_1106,bench_stall_rate,0
 exu_1106,cell_area_um2,5583.16
 exu_1106,core_area_um2,13585.2
 exu_1106,die_area_um2,14671.1
-exu_1106,excepted_endpoints,704
-exu_1106,exceptions,14
+exu_1106,excepted_endpoints,880
+exu_1106,exceptions,17
 exu_1106,hold_slack_ns,0.008172
-exu_1106,max_delays_ns,1.92147
+exu_1106,max_delays_ns,0.90422
 exu_1106,period_ns,0.90422
 exu_1106,power_mw,102.594
 exu_1106,setup_slack_ns,0.044482
