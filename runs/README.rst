@@ -86,3 +86,47 @@ v2     ``make views`` on all three             every view read back   `Hand-off 
                                                within 0.1 ps
 =====  ======================================  =====================  ==============================================
 
+
+Runs of the grade's ECO revision
+--------------------------------
+
+Each row is a run of the grade's convergent-rounding revision
+``exu_1106_eco`` (``signoff/exu_1106_eco.toml``) or of the grade under its
+own shift constraints. Slack is at SS for setup and at FF for hold.
+
+=====  ======================================  =====================  ==============================================
+run    change or purpose                       result                 record
+=====  ======================================  =====================  ==============================================
+ge1    metal-only, patch from every spare      stopped at the         `Grade ECO <grade_eco.rst>`_
+       function                                assignment, 92 gates
+                                               without a spare
+ge2    metal-only, patch without AND2 and OR2  stopped, 72 gates      `Grade ECO <grade_eco.rst>`_
+                                               without a spare
+ge3    metal-only, every spare within reach    stopped, 57 gates      `Grade ECO <grade_eco.rst>`_
+                                               without a spare
+ge4    new cells where no spare, reach 20 um   -17.6 ps before        `Grade ECO <grade_eco.rst>`_
+                                               routing, not routed
+ge5    reach 10 um, nets crossing new cells    flow: -0.1 ps          `Grade ECO <grade_eco.rst>`_
+       routed again
+ge6    reach 6 um                              sign-off: +18.5 ps,    `Grade ECO <grade_eco.rst>`_
+                                               hold +8.2 ps; FAIL
+                                               (base_layers, goal,
+                                               ``record``)
+ge7    ge6's layout, ``--record``              SIGNOFF OPEN, 27       `Grade ECO <grade_eco.rst>`_
+                                               passed; base_layers
+                                               and goal pending
+g4     the grade's released layout under its   timing PASS, +44.5 ps  `Grade ECO <grade_eco.rst>`_
+       own shift constraints (``--only``)      func, +337.2 ps shift
+t1     ``make grade-eco-trace`` on ge6's       equal edge for edge    `Grade ECO <grade_eco.rst>`_
+       netlist
+c3     ``make signoff`` from a clean checkout  all four layouts bit   `Release bars <release.rst>`_
+       of all four configurations              for bit; PASS, PASS,
+                                               grade FAIL on
+                                               ``record``, OPEN
+g5     the grade again, ``--record``           SIGNOFF PASS, 29       `Release bars <release.rst>`_
+b4     the release bars on ge7's layout        FAIL on the two        `Release bars <release.rst>`_
+                                               pending items, 28
+                                               passed
+v3     ``make views`` on all four              every view read back   `Hand-off views <views.rst>`_
+                                               within 0.1 ps
+=====  ======================================  =====================  ==============================================

@@ -325,3 +325,81 @@ window.
 
 The ECO's new cells lie in ten windows (1,4 16,4 0,5 16,5 14,6 16,6 1,7 2,7
 14,7 15,7, as column,row). The ECO draws reached all ten.
+
+The grade's ECO revision
+------------------------
+
+``make grade-eco-windows`` lists the windows that hold changed wiring of
+the grade's ECO revision (``flow/eco_windows.tcl`` places every wire and via
+shape of the 311 changed nets on the grid) and maps the draws with
+``drc_windows.py --windows``, which reports how many of those windows the
+draws reached. The script was seen to fail on a window list with an
+unreadable line and on one with a window off the grid. The changed wiring
+lies in 29 windows (column,row)::
+
+    14,2 15,2 13,3 14,3 13,4 14,4 15,4 0,5 1,5 2,5 13,5 14,5 15,5 16,5
+    0,6 1,6 2,6 3,6 4,6 13,6 14,6 15,6 16,6 0,7 1,7 2,7 3,7 4,7 15,7
+
+The draws ran as ``signoff run signoff/exu_1106_eco.toml --only drc --seed N
+-j 4 --out build/signoff-ge-drc-sN``, with the default draw from ge7. Seed 2
+drew the same 36 windows on the ECO revision as on the grade, and so did
+every seed whose grade folder was kept, so the seeds ran in the order that
+reaches the changed windows soonest by the grade's draws (37, 29, 39, 31,
+25 and 30 after 1 to 4), then the seeds whose grade windows were not kept
+(the grade had drawn window 0,7 with one of them), then new seeds from 40
+on for window 15,7, which no grade draw had reached. The wall time is that
+of the whole command, with two or three draws running beside the clean
+rebuild and its sign-offs.
+
+=======  ===========  ================================  =====  =============  =============  =============
+seed     new windows  changed windows reached           of 29  outside stock  stock markers  wall time (s)
+=======  ===========  ================================  =====  =============  =============  =============
+default  36           13,4 1,5 2,5 16,5 13,6 14,6 15,6  7      0              32,452         (ge7)
+1        22           0,5 14,5 3,6 4,6 1,7              12     0              32,463         1078
+2        14           15,4 2,6                          14     0              33,687         1078
+3        9            4,7                               15     0              32,610         1208
+4        7            15,2 14,3                         17     0              32,313         1326
+37       7            13,3 14,4 15,5 3,7                21     0              32,777         1393
+29       7            13,5 1,6                          23     0              30,493         1174
+39       6            16,6                              24     0              31,033         1141
+31       5            14,2                              25     0              33,105         1075
+21       3            --                                25     0              31,852         1205
+25       3            0,6                               26     0              31,099         1268
+30       4            2,7                               27     0              33,680         1518
+5        0            --                                27     0              28,764         1460
+6        2            --                                27     0              31,260         1408
+8        4            --                                27     0              31,042         1275
+11       0            --                                27     0              31,800         1129
+12       0            --                                27     0              33,929         1178
+14       3            --                                27     0              31,564         1117
+15       0            --                                27     0              34,286         1224
+16       2            --                                27     0              30,682         967
+18       1            --                                27     0              32,405         1023
+19       1            --                                27     0              33,041         949
+20       1            0,7                               28     0              31,763         927
+40       0            --                                28     0              33,467         871
+41       2            --                                28     0              33,656         1064
+42       0            --                                28     0              29,805         851
+43       1            --                                28     0              32,372         995
+44       1            --                                28     0              30,810         789
+=======  ===========  ================================  =====  =============  =============  =============
+
+The 28 draws (the default and seeds 1 to 6, 8, 11, 12, 14 to 16, 18 to
+21, 25, 29 to 31, 37 and 39 to 44) found no violation and no marker outside
+the stock classes, so nothing needed a fix in the stage. They reached 141
+of the 153 windows and 28 of the 29 windows of changed wiring. Window 15,7,
+by the east edge, which holds four shapes of changed wiring, was never
+drawn, as on the grade in 40 draws. The draws stopped at 28, short of 40,
+when the release had to land; window 15,7 stays open. The map of the 28
+draws::
+
+    8  .##############..
+    7  ###############..
+    6  #################
+    5  #################
+    4  #################
+    3  #################
+    2  #################
+    1  #.#####.######..#
+    0  ..###.###########
+       01234567890123456

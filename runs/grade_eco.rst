@@ -301,3 +301,63 @@ The same netlist with the grade's old chain report fails on chain 5 (43 of
 chain's end, and never a link that leaves a synchronizer's first stage. The
 hold slack of the two new links, estimated from placement, was 12.1 and
 12.8 ps; a change that uses a spare flop must route and time them.
+
+Shift constraints of the grade
+------------------------------
+
+The grade read the base's ``constraints/exu_shift.sdc``, which bounds the
+clock domain crossings and the resets to 1017.25 ps, the base's functional
+period. ``constraints/exu_1106_shift.sdc`` reads that file and bounds them
+to the grade's 904.22 ps. The grade's sign-off, its ECO revision and the
+hand-off views read the new file; the grade's layout flow still reads the
+shared one, so its released layout keeps the SHA-256 of g3.
+
+Run g4 timed the released layout under the new file
+(``signoff run signoff/exu_1106.toml --only timing``). Every check passed
+but ``exceptions``, which found no reason comment at the new reset bound.
+With one added, ``--only exceptions`` passed. The functional mode is
+unchanged (+44.5 ps), and the shift mode's worst setup path at SS, now the
+crossing from ``u_regport.cfg_addr_q[2]`` to ``u_regport.macops_q[30]``,
+has +337.2 ps against +450.2 ps under the old bound.
+
+Workload trace
+--------------
+
+``make grade-eco-trace`` (run t1, on the ge6 layout) simulates the
+sustained workload on the grade's ECO netlist and on the 983.04 MHz ECO
+revision's netlist, each with the kit's cell models and the ECO testbench,
+and on that revision's RTL, all at the 983.04 MHz period so that the
+asynchronous ``cfg_clk`` meets the same core edges. Each run ends in BENCH
+PASS after 4,592 cycles.
+
+::
+
+    compare_trace: comparing 2731 with 2731 lines from the first edge, every port but scan_out
+    compare_trace: PASS
+    compare_trace: comparing 2728 with 2728 lines from edge 90, every port but scan_out
+    compare_trace: PASS
+    grade-eco-trace: PASS
+
+``scan_out`` is left out, because each layout stitches its own chains and
+the RTL holds it low. Against the RTL the comparison starts at core edge 90:
+until the register port's reset acts, ``cfg_ack`` and ``cfg_rdata`` show the
+flops' power-up state, 0 in the RTL and 1 behind the netlists' inverting
+flops, and the testbench judges that port only from the fourth ``cfg_clk``
+edge (88.1 ns at the latest). The comparison failed, as it must, on a trace
+with one ``st_data`` digit changed, on a log that ends in BENCH FAIL or
+stops short, on an empty trace and on runs of different length (the grade's
+own period gives 4,773 cycles).
+At the grade's own period its ECO netlist's trace also equals the patched
+RTL's. The workload meets no rounding tie: the base RTL's trace equals the
+ECO revision's.
+
+DRC windows
+-----------
+
+The changed wiring lies in 29 of the die's 153 DRC windows
+(``make grade-eco-windows``). The default draw of ge7 and 27 further
+``--seed`` draws (28 in all, see the DRC coverage record) reached 28 of
+them, with 0 violations and no marker outside the stock classes. Window
+15,7, by the east edge with four shapes of changed wiring, was never drawn;
+the draws stopped at 28, short of 40, when the release had to land, and
+that window stays open.

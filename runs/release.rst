@@ -63,3 +63,56 @@ of release 1.1 and the README's figures are those of a clean build. The
 record check of all three runs passed, with every main figure within 2% of
 runs/signoff.csv. The grade's release bars found nothing open, so no item is
 left to the release notes beyond the README's list.
+
+
+Release 1.2
+-----------
+
+Release 1.2 adds the grade's convergent-rounding revision ``exu_1106_eco``
+and gives the grade its own shift constraints. ``make signoff`` rebuilt and
+signed off all four configurations from a clean checkout, and the release
+bars ran on the grade's ECO revision.
+
+=====  ==================================================  ==========================================
+run    command                                             result
+=====  ==================================================  ==========================================
+c3     ``make signoff`` from a clean checkout of           base SIGNOFF PASS (29 passed), ECO
+       commit df6da74, with an empty build folder          revision SIGNOFF PASS (30), grade FAIL on
+                                                           ``record`` alone (29 passed), grade's
+                                                           ECO revision SIGNOFF OPEN (28 passed,
+                                                           frozen and goals open); own checks 4 of
+                                                           4 on each layout; 139 min
+g5     ``signoff run signoff/exu_1106.toml -j 8            SIGNOFF PASS, 29 checks passed; the three
+       --record``                                          figures recorded again
+b4     ``signoff run signoff/exu_1106_eco.toml -j 8        SIGNOFF FAIL, 28 checks passed; frozen
+       --release``                                         (base_layers) and goals
+                                                           (eco_cells_changed) fail under the bars,
+                                                           the two pending items; record within 2%
+                                                           of ge7
+v3     ``make views`` in the same checkout after c3,       every view of all four read back within
+       updated to commit a4d2d24                           0.1 ps of its sign-off, 363 s
+=====  ==================================================  ==========================================
+
+c3 rebuilt synthesis, the base's layout, the ECO revision on it, the grade
+and the grade's ECO revision, and signed off each. The ``final.def`` of the
+first three have the same SHA-256 as r16, e4 and g3 (``1a6d2e63...``,
+``bfd27c92...`` and ``f84b50ac...``), and that of the grade's ECO revision
+the same as ge6 and ge7 (``5f0d6abf...``), so every layout of the release
+is rebuilt bit for bit from the committed files. The later commits change
+documents, reports and the views' SDC writer, and none of the layout
+stages' inputs.
+
+The grade's run failed only its ``record`` check: the grade's own shift
+constraints (case W5) add three exceptions and bound the crossings to
+0.90422 ns, so ``exceptions``, ``excepted_endpoints`` and ``max_delays_ns``
+(17, 880 and 0.90422) no longer match the row recorded from g3 (14, 704
+and 1.9215). Every other figure, the setup and hold slack included, is
+g3's. Run g5 signed off the grade's layout again with ``--record`` (SIGNOFF
+PASS, 29 checks passed), and its row is committed, so the grade's record
+check passes from commit e5d7723 on. c3 itself was not run again.
+
+The release bars on the grade's ECO revision (b4) fail exactly the two
+items of ``signoff/pending``, since nothing may be open under them: the
+base layers of a metal-only change and the goal of no cell added. Both stay
+listed with their cause, the count that no metal-only change on the
+grade's spares can build the rounding. Every other check passed.

@@ -34,6 +34,49 @@ sign-off's timer takes them, on ``exu.spef`` and on the sign-off's
 parasitics, and the comparison with the sign-off's worst slack at SS, which
 fails the read-back beyond 1 ps.
 
+Release 1.2
+-----------
+
+Run v3 was ``make views`` in the clean checkout of run c3, updated to
+commit a4d2d24 (whose changes leave every layout stage's inputs as they
+were), right after its ``make signoff``. It built and read back the views of
+all four configurations in 363 s with no layout step, each compared with
+the sign-off run of the same checkout. The grade's shift-mode SDC now
+comes from ``constraints/exu_1106_shift.sdc``, which sources the base's
+shift constraints; the writer puts that file in place, so the hand-off SDC
+still sources nothing. Every read-back came within 0.1 ps of its sign-off's
+worst setup and hold slack at SS in both modes: base and ECO revision as in
+v2, the grade at +44.48 ps (functional) and +337.19 ps (shift, under its own
+bound), and the grade's ECO revision as follows.
+
+::
+
+    lef: exu 168.75 x 86.94 um, 366 pins north on M5, 96 west on M4, VDD 15 shapes on M9, VSS 15 shapes on M9, metal blocked on M1 M2 M3 M4 M5 M6 M7 M8
+    liberty: core_clk to core_clk (period): SS 896.3, TT 640.5, FF 502.1 ps
+    liberty: core_clk to core_clk (width): SS 109.5, TT 72.0, FF 62.1 ps
+    liberty: cfg_clk to cfg_clk (period): SS 466.9, TT 339.2, FF 267.2 ps
+    liberty: cfg_clk to cfg_clk (width): SS 48.6, TT 33.9, FF 28.0 ps
+    liberty: core_clk to br_target[0] (Reg Clk to Q): SS 342.4, TT 248.1, FF 195.0 ps
+    liberty: core_clk to st_data[0] (Reg Clk to Q): SS 438.6, TT 311.5, FF 241.6 ps
+    liberty: core_clk to op_stall (Reg Clk to Q): SS 408.9, TT 292.1, FF 226.6 ps
+    liberty: cfg_clk to cfg_ack (Reg Clk to Q): SS 200.7, TT 142.3, FF 108.7 ps
+    liberty: core_clk to op0_data[0] (setup): SS -63.4, TT -57.3, FF -51.0 ps
+    liberty: core_clk to op0_data[0] (hold): SS 149.3, TT 119.0, FF 100.6 ps
+    liberty: core_clk to ld_data[0] (setup): SS -63.0, TT -56.7, FF -48.9 ps
+    liberty: core_clk to ld_data[0] (hold): SS 144.1, TT 114.4, FF 95.7 ps
+    liberty: cfg_clk to cfg_wdata[0] (setup): SS 47.9, TT 28.2, FF 20.0 ps
+    liberty: cfg_clk to cfg_wdata[0] (hold): SS 2.2, TT 6.2, FF 9.8 ps
+    liberty: exu_SS.lib, exu_TT.lib and exu_FF.lib read, clock-to-output, period and pulse width fall from SS to TT to FF
+    sdc: exu_func.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[21]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].g_entry[13].entry_data_q[53]$_DFF_P_/CLK (762)
+    netlist: 212800 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack 7.9 ps, hold slack 23.1 ps
+    signoff: exu_func.sdc at SS with inputs one by one, on exu.spef: setup slack 7.9 ps, hold slack 23.1 ps; on the parasitics of sign-off exu_1106_eco: setup slack 18.61 ps, hold slack 22.91 ps
+    signoff: sign-off exu_1106_eco (build/signoff-exu_1106_eco/report.json, OPEN), func at SS: setup slack 18.54 ps, hold slack 22.93 ps; read-back on its parasitics +0.07 and -0.02 ps from it, within 1.0 ps
+    sdc: exu_shift.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[21]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].g_entry[13].entry_data_q[53]$_DFF_P_/CLK (762)
+    netlist: 212800 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 321.7 ps, hold slack 23.1 ps
+    signoff: exu_shift.sdc at SS with inputs one by one, on exu.spef: setup slack 329.4 ps, hold slack 23.1 ps; on the parasitics of sign-off exu_1106_eco: setup slack 337.15 ps, hold slack 22.91 ps
+    signoff: sign-off exu_1106_eco (build/signoff-exu_1106_eco/report.json, OPEN), shift at SS: setup slack 337.19 ps, hold slack 22.93 ps; read-back on its parasitics -0.04 and -0.02 ps from it, within 1.0 ps
+    gds: top cell exu, 168.750 x 86.940 um, 181 cells, 43 layers
+
 Release 1.1
 -----------
 
