@@ -5,15 +5,18 @@
 set core_size {164.43 82.62}
 
 # Spares
-# Late changes land by the accumulators and write-back of each lane, at the
-# operand selects and in the register port, so the spares are spread there
-# in place of the base's rounding ECO room.
+# Each lane's group is sized and placed for the pending convergent rounding
+# (the spare plan in the specification). Its gates are SLVT, because the
+# decision must fit 109 to 164 ps at SS after four levels and a wire of 20 to
+# 28 um to the read load. The groups at the operand selects and the register
+# port keep a general mix.
 set eco_region {}
-set spare_pitch 3.0
+set spare_pitch 2.0
 set spare_tie_fanout 24
+set rounding_spare_pull 0.25
 set lane_spares {
-  NAND2x2_ASAP7_75t_R 3 NOR2x2_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 3 XOR2x2_ASAP7_75t_R 2
-  AO21x2_ASAP7_75t_R 2 OA21x2_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+  NAND2x2_ASAP7_75t_SL 21 NOR2x2_ASAP7_75t_SL 12 OA21x2_ASAP7_75t_SL 6 AO21x2_ASAP7_75t_SL 3
+  INVx2_ASAP7_75t_SL 3 XOR2x2_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
   SDFHx1_ASAP7_75t_R 2
 }
 set select_spares {
@@ -22,7 +25,7 @@ set select_spares {
 }
 set spare_groups {}
 foreach lane {0 1 2 3} {
-  lappend spare_groups lane$lane "u_mac_slot.g_lane\\\[$lane\\\].u_lane.accumulator*" $lane_spares
+  lappend spare_groups lane$lane [list rounding $lane] $lane_spares
 }
 lappend spare_groups mac_operands {u_mac_slot.opa* u_mac_slot.opb*} $select_spares
 lappend spare_groups sb_operands {u_sb_slot.opa* u_sb_slot.opb*} $select_spares

@@ -44,7 +44,7 @@ $(FLOW_STAMPS)/scan.sha256: $(FLOW_OUT)/3_pdn.odb FORCE
 	$(call digest,$(FLOW_DIR)/scan.tcl $(FLOW_SHARED) $(FLOW_OUT)/3_pdn.odb,$(FLOW_WORDS))
 
 $(FLOW_STAMPS)/place.sha256: $(FLOW_OUT)/4_scan.odb FORCE
-	$(call digest,$(FLOW_DIR)/place.tcl $(FLOW_SHARED) $(FLOW_OUT)/4_scan.odb,$(FLOW_WORDS))
+	$(call digest,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_SHARED) $(FLOW_OUT)/4_scan.odb,$(FLOW_WORDS))
 
 $(FLOW_STAMPS)/cts.sha256: $(FLOW_OUT)/5_place.odb FORCE
 	$(call digest,$(FLOW_DIR)/cts.tcl $(FLOW_SHARED) $(FLOW_OUT)/5_place.odb,$(FLOW_WORDS))

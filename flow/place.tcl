@@ -16,19 +16,23 @@ proc place_spare_groups {groups} {
   set clock_net [[$block findBTerm core_clk] getNet]
   set total 0
   foreach {group anchors kinds} $groups {
-    set cells [get_cells -quiet $anchors]
-    if {[llength $cells] == 0} {
-      fail "spare group $group: no cells match $anchors"
+    if {[lindex $anchors 0] eq "rounding"} {
+      lassign [rounding_spare_centre [lindex $anchors 1]] centre_x centre_y
+    } else {
+      set cells [get_cells -quiet $anchors]
+      if {[llength $cells] == 0} {
+        fail "spare group $group: no cells match $anchors"
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach cell $cells {
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre_x [expr {$sum_x / [llength $cells]}]
+      set centre_y [expr {$sum_y / [llength $cells]}]
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach cell $cells {
-      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set centre_x [expr {$sum_x / [llength $cells]}]
-    set centre_y [expr {$sum_y / [llength $cells]}]
 
     # Create the cells and tie their inputs, a tie cell for each few pins
     set spares {}
@@ -87,6 +91,32 @@ proc place_spare_groups {groups} {
     }
   }
   puts "$total spare and tie cells in [expr {[llength $groups] / 3}] groups"
+}
+
+# Place a lane's planned spares between the rounding decision's inputs and
+# its outputs: the 32 low accumulator bits, pulled toward the read path
+# loads of their half bit by rounding_spare_pull of the distance.
+proc rounding_spare_centre {lane} {
+  global rounding_spare_pull
+  set bits_x 0.0
+  set bits_y 0.0
+  set loads_x 0.0
+  set loads_y 0.0
+  foreach set {0 1} {
+    for {set bit 0} {$bit < 16} {incr bit} {
+      lassign [[instance "u_mac_slot.g_lane\[$lane\].u_lane.accumulator$set\[$bit\]\$_SDFF_PP0_"] getLocation] x y
+      set bits_x [expr {$bits_x + $x / 32.0}]
+      set bits_y [expr {$bits_y + $y / 32.0}]
+    }
+    lassign [[[lindex [read_load $lane $set 14] 0] getInst] getLocation] x y
+    set loads_x [expr {$loads_x + $x / 2.0}]
+    set loads_y [expr {$loads_y + $y / 2.0}]
+  }
+  set x [expr {$bits_x + $rounding_spare_pull * ($loads_x - $bits_x)}]
+  set y [expr {$bits_y + $rounding_spare_pull * ($loads_y - $bits_y)}]
+  puts [format "spares lane %d: bits at (%.1f, %.1f) um, read loads at (%.1f, %.1f) um, group at (%.1f, %.1f) um" \
+    $lane [dbu_to_um $bits_x] [dbu_to_um $bits_y] [dbu_to_um $loads_x] [dbu_to_um $loads_y] [dbu_to_um $x] [dbu_to_um $y]]
+  return [list $x $y]
 }
 
 # Give every constant input its own tie cell beside it. The macros' write
@@ -203,6 +233,12 @@ if {[llength $eco_region] == 4} {
   set_dont_touch [get_nets spare_low_*]
   puts "[llength $spares] spare and tie cells in the rounding ECO area"
 } else {
+  foreach {group anchors kinds} $spare_groups {
+    if {[lindex $anchors 0] eq "rounding"} {
+      source [file dirname [info script]]/eco_common.tcl
+      break
+    }
+  }
   place_spare_groups $spare_groups
 }
 

@@ -10,7 +10,7 @@ GRADE_ECO_CONFIG = signoff/$(GRADE_ECO).toml
 GRADE_ECO_SDC = grade/round_eco.sdc
 GRADE_ECO_PATCH = $(GRADE_ECO_BUILD)/patch/exu_round_eco.v
 GRADE_FINAL = $(GRADE_BUILD)/flow/final.odb
-GRADE_ECO_SETTINGS = FLOW_SDC="$(GRADE_FUNC_SDC) $(SHIFT_SDC)" FLOW_SETTINGS=$(GRADE_SETTINGS)
+GRADE_ECO_SETTINGS = FLOW_SDC="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)" FLOW_SETTINGS=$(GRADE_SETTINGS)
 
 # Spare functions, as placed by the grade's settings
 GRADE_SPARE_CELLS = NAND2x2_ASAP7_75t_R NOR2x2_ASAP7_75t_R INVx2_ASAP7_75t_R XOR2x2_ASAP7_75t_R \
@@ -97,7 +97,7 @@ $(GRADE_ECO_FLOW)/7_route.def: $(GRADE_ECO_FLOW)/stamps/route.sha256
 
 # Extract and write the final layout
 $(GRADE_ECO_FLOW)/stamps/finish.sha256: $(GRADE_ECO_FLOW)/7_route.def FORCE
-	$(call digest,flow/grade_eco_finish.tcl $(FLOW_COMMON) $(GRADE_FUNC_SDC) $(SHIFT_SDC) $(GRADE_SETTINGS) \
+	$(call digest,flow/grade_eco_finish.tcl $(FLOW_COMMON) $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) $(GRADE_SETTINGS) \
 		$(GRADE_ECO_FLOW)/7_route.def,$(FLOW_WORDS))
 
 $(GRADE_ECO_FLOW)/final.odb $(GRADE_ECO_FLOW)/final.def $(GRADE_ECO_FLOW)/final.v $(GRADE_ECO_FLOW)/final.spef &: \
@@ -133,7 +133,8 @@ grade-eco-synth: $(GRADE_ECO_SYNTH_NETLIST)
 grade-eco: eco-sources grade-eco-synth grade-eco-layout
 
 grade-eco-own-checks: grade-eco-layout
-	@$(MAKE) --no-print-directory own-checks FINAL_DB=$(GRADE_ECO_FLOW)/final.odb \
+	@$(MAKE) --no-print-directory own-checks FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+		FLOW_SETTINGS=$(GRADE_SETTINGS) FINAL_DB=$(GRADE_ECO_FLOW)/final.odb \
 		FINAL_NETLIST=$(GRADE_ECO_FLOW)/final.v FINAL_SPEF=$(GRADE_ECO_FLOW)/final.spef \
 		SCAN_REPORT=$(GRADE_ECO_FLOW)/reports/scan_chains.rpt CHECK_OUT=$(BUILD)/checks-$(GRADE_ECO) \
 		CHECK_DESIGN=grade/design_eco.json
