@@ -102,24 +102,31 @@ proc pin_mean {nets} {
   list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
 }
 
-proc nearest_spare {function x y} {
+# Search the lane's own group first, because a neighbour's nearer spares
+# are sized for the neighbour's own patch.
+proc nearest_spare {function x y group} {
   global free stand_ins spare_reach
-  foreach {spare_function pins} [dict get $stand_ins $function] {
-    set best ""
-    set best_distance [expr {[um $spare_reach] + 1}]
-    if {![dict exists $free $spare_function]} {
-      continue
-    }
-    foreach spare [dict get $free $spare_function] {
-      lassign [centre $spare] spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $spare
-        set best_distance $distance
+  foreach pattern [list spare_${group}_* spare_*] {
+    foreach {spare_function pins} [dict get $stand_ins $function] {
+      set best ""
+      set best_distance [expr {[um $spare_reach] + 1}]
+      if {![dict exists $free $spare_function]} {
+        continue
       }
-    }
-    if {$best ne ""} {
-      return [list $best $pins $best_distance]
+      foreach spare [dict get $free $spare_function] {
+        if {![string match $pattern [$spare getName]]} {
+          continue
+        }
+        lassign [centre $spare] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $spare
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        return [list $best $pins $best_distance]
+      }
     }
   }
   return {}
@@ -189,7 +196,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
       fail "lane $lane: gate $name connects to nothing placed"
     }
     lassign $place x y
-    set choice [nearest_spare $function $x $y]
+    set choice [nearest_spare $function $x $y lane$lane]
     if {$choice ne ""} {
       lassign $choice spare spare_pins distance
       set spare_function [function_of [[$spare getMaster] getName]]

@@ -65,38 +65,70 @@ for {set lane 0} {$lane < 4} {incr lane} {
   dict set lanes $lane [list $loads $registers]
 }
 
-# Count the spares of each function near each lane's registers and multiplexer
+# Count the free spares of each function within reach of each lane's
+# registers and read loads, in the lane's own group and in any group
+source [file dirname [info script]]/eco_spares.tcl
 set handle [open $table_file w]
 proc row {handle text} {
   puts $handle $text
   puts "count: $text"
 }
-row $handle [format "%-8s %-10s %s" lane kind [join [lmap function $functions {format %9s $function}] ""]]
-set wanted {}
+proc joins_of {master} {
+  set inputs 0
+  foreach term [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL"} {
+      incr inputs
+    }
+  }
+  expr {[regexp {^SDF} $master] ? 0 : max($inputs - 1, 0)}
+}
+set needed_joins 0
+foreach cell $patch_cells {
+  incr needed_joins [joins_of [lindex $cell 0]]
+}
+row $handle [format "%-8s %-10s %s %7s" lane kind [join [lmap function $functions {format %9s $function}] ""] joins]
+set short {}
 dict for {lane entry} $lanes {
   lassign $entry loads registers
   set places [lmap inst [concat [lmap load $loads {$load getInst}] $registers] {centre $inst}]
   set near {}
   set own {}
+  set own_joins 0
+  set near_joins 0
   foreach spare $spares {
     lassign $spare inst group function x y
-    if {$group eq "lane$lane"} {
-      dict incr own $function
+    if {[spare_used $inst]} {
+      continue
     }
     foreach place $places {
       lassign $place place_x place_y
       if {abs($x - $place_x) + abs($y - $place_y) <= $reach} {
         dict incr near $function
+        incr near_joins [joins_of [[$inst getMaster] getName]]
+        if {$group eq "lane$lane"} {
+          dict incr own $function
+          incr own_joins [joins_of [[$inst getMaster] getName]]
+        }
         break
       }
     }
   }
+  set joins [dict create needed $needed_joins own $own_joins near $near_joins]
   foreach kind {needed own near} {
     set counts [lmap function $functions {
       expr {[dict exists [set $kind] $function] ? [dict get [set $kind] $function] : 0}
     }]
-    row $handle [format "%-8s %-10s %s  %d" $lane $kind [join [lmap count $counts {format %9d $count}] ""] \
-      [tcl::mathop::+ {*}$counts]]
+    row $handle [format "%-8s %-10s %s %7d" $lane $kind [join [lmap count $counts {format %9d $count}] ""] \
+      [dict get $joins $kind]]
+  }
+  dict for {function count} $needed {
+    set have [expr {[dict exists $own $function] ? [dict get $own $function] : 0}]
+    if {$have < $count} {
+      lappend short "lane $lane lacks [expr {$count - $have}] $function"
+    }
+  }
+  if {$own_joins < $needed_joins} {
+    lappend short "lane $lane has $own_joins joins for $needed_joins"
   }
 }
 set all {}
@@ -104,11 +136,15 @@ foreach spare $spares {
   dict incr all [lindex $spare 2]
 }
 set counts [lmap function $functions {expr {[dict exists $all $function] ? [dict get $all $function] : 0}}]
-row $handle [format "%-8s %-10s %s  %d" all spares [join [lmap count $counts {format %9d $count}] ""] \
-  [tcl::mathop::+ {*}$counts]]
+row $handle [format "%-8s %-10s %s" all spares [join [lmap count $counts {format %9d $count}] ""]]
 set counts [lmap function $functions {expr {[dict exists $needed $function] ? 4 * [dict get $needed $function] : 0}}]
-row $handle [format "%-8s %-10s %s  %d" all needed [join [lmap count $counts {format %9d $count}] ""] \
-  [tcl::mathop::+ {*}$counts]]
+row $handle [format "%-8s %-10s %s %7d" all needed [join [lmap count $counts {format %9d $count}] ""] \
+  [expr {4 * $needed_joins}]]
+if {[llength $short]} {
+  row $handle "cover: the free spares of the lanes' own groups within $reach um do not cover the patch: [join $short {, }]"
+} else {
+  row $handle "cover: each lane's own group holds free spares within $reach um for every gate of the patch by function, and $needed_joins joins or more"
+}
 
 # Bound the metal-only change by joins
 # A gate of n inputs joins at most n - 1 signals into one, and an inverter
@@ -117,17 +153,10 @@ set joins 0
 set gates 0
 foreach spare $spares {
   set master [[lindex $spare 0] getMaster]
-  if {[regexp {^SDF} [$master getName]]} {
-    continue
+  if {![regexp {^SDF} [$master getName]]} {
+    incr gates
+    incr joins [joins_of [$master getName]]
   }
-  set inputs 0
-  foreach term [$master getMTerms] {
-    if {[$term getIoType] eq "INPUT" && [$term getSigType] eq "SIGNAL"} {
-      incr inputs
-    }
-  }
-  incr gates
-  incr joins [expr {$inputs - 1}]
 }
 row $handle [format "bound: the decisions need %d joins, the %d spare gates give at most %d" \
   [expr {4 * 2 * 15}] $gates $joins]
@@ -166,3 +195,6 @@ dict for {lane entry} $lanes {
 }
 close $handle
 puts "count: table in $table_file"
+if {[llength $short]} {
+  fail "the free spares within $reach um do not cover the patch"
+}

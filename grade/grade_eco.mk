@@ -33,7 +33,7 @@ grade-eco-patch: $(GRADE_ECO_PATCH)
 grade-eco-count: $(GRADE_ECO_PATCH) $(GRADE_FINAL)
 	@mkdir -p $(GRADE_ECO_BUILD)/logs
 	@$(GRADE_ECO_SETTINGS) FLOW_RESULTS=$(GRADE_ECO_BUILD) FLOW_ECO_START=$(GRADE_FINAL) \
-		FLOW_ECO_SPEF=$(GRADE_BUILD)/flow/final.spef FLOW_ECO_PATCH=$(GRADE_ECO_PATCH) \
+		FLOW_ECO_SPEF=$(GRADE_BUILD)/flow/final.spef FLOW_ECO_PATCH=$(GRADE_ECO_PATCH) FLOW_SPARE_REACH=$(GRADE_SPARE_REACH) \
 		$(PNR) $(PNR_FLAGS) -log $(GRADE_ECO_BUILD)/logs/count.log flow/grade_eco_count.tcl > /dev/null \
 		|| { grep -E '^FAIL|ERROR' $(GRADE_ECO_BUILD)/logs/count.log; exit 1; }
 	@sed -n 's/^count: //p' $(GRADE_ECO_BUILD)/logs/count.log
@@ -41,12 +41,13 @@ grade-eco-count: $(GRADE_ECO_PATCH) $(GRADE_FINAL)
 .PHONY: grade-eco-patch grade-eco-count
 
 # Wire the patch into the routed grade: spares only, unless GRADE_ECO_NEW_CELLS = 1
+# The reach lets the gates at a lane's outer bits find its group.
 GRADE_ECO_FLOW = $(GRADE_ECO_BUILD)/flow
-GRADE_ECO_NEW_CELLS ?= 1
-GRADE_SPARE_REACH ?= 6.0
+GRADE_ECO_NEW_CELLS ?= 0
+GRADE_SPARE_REACH ?= 20.0
 
 $(GRADE_ECO_FLOW)/stamps/patch.sha256: $(GRADE_FINAL) $(GRADE_ECO_PATCH) FORCE
-	$(call digest,flow/grade_eco.tcl flow/eco_common.tcl $(FLOW_COMMON) $(GRADE_FUNC_SDC) $(SHIFT_SDC) \
+	$(call digest,flow/grade_eco.tcl flow/eco_common.tcl $(FLOW_COMMON) $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) \
 		$(GRADE_SETTINGS) $(GRADE_FINAL) $(GRADE_BUILD)/flow/final.spef $(GRADE_ECO_PATCH),$(FLOW_WORDS) $(GRADE_ECO_NEW_CELLS) $(GRADE_SPARE_REACH))
 
 $(GRADE_ECO_FLOW)/7_patch.def: $(GRADE_ECO_FLOW)/stamps/patch.sha256
