@@ -118,6 +118,34 @@ grade-eco-layout: $(GRADE_ECO_FLOW)/final.gds
 
 .PHONY: grade-eco-layout
 
+# Route the changed nets once with the router's incremental routing alone,
+# in a folder of its own, and count the other nets whose wiring it changed
+# The rule reads what grade-eco-wire left and does not make it.
+# GRADE_ECO_PROBE_ROUTE = 0 compares without routing, and
+# GRADE_ECO_PROBE_DISTURB (a net, or 1 for the first) drops one other net's
+# wire before the comparison.
+GRADE_ECO_PROBE_OUT ?= $(GRADE_ECO_BUILD)/route_probe
+GRADE_ECO_PROBE_DEF ?= $(GRADE_ECO_FLOW)/7_patch.def
+# Read the database, because the DEF drops the dont_touch marks
+GRADE_ECO_PROBE_DB ?= $(GRADE_ECO_FLOW)/7_patch.odb
+GRADE_ECO_PROBE_NETS ?= $(GRADE_ECO_FLOW)/changed_nets.txt
+GRADE_ECO_PROBE_ROUTE ?= 1
+GRADE_ECO_PROBE_DISTURB ?=
+
+grade-eco-route-probe:
+	@test "$(abspath $(GRADE_ECO_PROBE_OUT))" != "$(abspath $(GRADE_ECO_FLOW))" \
+		|| { echo "FAIL: the probe must not write into $(GRADE_ECO_FLOW)"; exit 1; }
+	@mkdir -p $(GRADE_ECO_PROBE_OUT)/logs
+	@echo "eco: route the changed nets incrementally in $(GRADE_ECO_PROBE_OUT)"
+	@$(GRADE_ECO_SETTINGS) FLOW_RESULTS=$(GRADE_ECO_PROBE_OUT) FLOW_ECO_DEF=$(GRADE_ECO_PROBE_DEF) \
+		FLOW_ECO_DB=$(GRADE_ECO_PROBE_DB) FLOW_ECO_NETS=$(GRADE_ECO_PROBE_NETS) \
+		FLOW_PROBE_ROUTE=$(GRADE_ECO_PROBE_ROUTE) FLOW_PROBE_DISTURB=$(GRADE_ECO_PROBE_DISTURB) \
+		$(PNR) $(PNR_FLAGS) -log $(GRADE_ECO_PROBE_OUT)/logs/route_probe.log flow/eco_route_probe.tcl > /dev/null \
+		|| { grep -E '^(route probe:|FAIL)|ERROR' $(GRADE_ECO_PROBE_OUT)/logs/route_probe.log | tail -30; exit 1; }
+	@grep -E '^route probe:' $(GRADE_ECO_PROBE_OUT)/logs/route_probe.log
+
+.PHONY: grade-eco-route-probe
+
 # Synthesize the patched RTL as a whole under the grade's constraints, as
 # the reference for the equivalence of the patched layout
 GRADE_ECO_SYNTH_NETLIST = $(GRADE_ECO_BUILD)/synth/exu.v
