@@ -195,15 +195,20 @@ grade-eco-wiring: $(GRADE_ECO_LAYOUT) $(GRADE_BUILD)/flow/final.def
 	@grep -h -E '^(tracks|wiring: .* congestion)' $(GRADE_ECO_FLOW)/logs/wiring_before.log \
 		$(GRADE_ECO_FLOW)/logs/wiring_after.log
 
-# Draw the used and free spares, the new cells and the changed nets, west and east side by side
+# Draw the used and free spares, the new cells and the changed nets, west and east side by side,
+# under the whole die with its macros and the two panels framed
 grade-eco-picture: $(GRADE_ECO_LAYOUT)
 	@mkdir -p $(GRADE_ECO_FLOW)/logs
-	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(GRADE_ECO_FLOW) PICTURE_DEF=$< \
+	@rm -f $(GRADE_ECO_FLOW)/reports/eco_layout_die.png $(GRADE_ECO_FLOW)/reports/eco_layout_west.png \
+		$(GRADE_ECO_FLOW)/reports/eco_layout_east.png
+	@$(GRADE_ECO_SETTINGS) QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(GRADE_ECO_FLOW) PICTURE_DEF=$< \
 		PICTURE_NETS=$(GRADE_ECO_FLOW)/changed_nets.txt PICTURE_FILE=$(GRADE_ECO_FLOW)/reports/eco_layout.png \
 		$(OPENROAD) -no_init -no_splash -gui -exit flow/eco_picture.tcl > $(GRADE_ECO_FLOW)/logs/picture.log 2>&1 \
 		|| { grep -E '^FAIL|ERROR' $(GRADE_ECO_FLOW)/logs/picture.log; exit 1; }
-	@$(MAGICK) $(GRADE_ECO_FLOW)/reports/eco_layout_west.png $(GRADE_ECO_FLOW)/reports/eco_layout_east.png \
-		+append +repage -fill gray40 -draw 'rectangle 379,0 380,380' -colors 16 PNG8:$(GRADE_ECO_PICTURE)
+	@$(MAGICK) $(GRADE_ECO_FLOW)/reports/eco_layout_die.png -background gray40 -gravity south -splice 0x2 \
+		\( $(GRADE_ECO_FLOW)/reports/eco_layout_west.png -gravity east -splice 2x0 \
+		-background black $(GRADE_ECO_FLOW)/reports/eco_layout_east.png +append \) \
+		-gravity northwest -append +repage -dither None -colors 24 PNG8:$(GRADE_ECO_PICTURE)
 	@grep -E '^picture: wrote' $(GRADE_ECO_FLOW)/logs/picture.log
 
 .PHONY: grade-eco-wiring grade-eco-picture
