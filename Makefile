@@ -30,7 +30,7 @@ PLACED_NETLIST ?= $(BUILD)/flow/placed.v
 # Checks that CI runs: three lanes side by side, each in order, and the steps that each step needs
 CHECK_LANES = base bench grade
 CHECK_STEPS_base = tools synth place equiv-place early floorplan-check
-CHECK_STEPS_bench = bench eco-bench
+CHECK_STEPS_bench = bench eco-bench loops-trace
 CHECK_STEPS_grade = grade-synth grade-place grade-equiv-place grade-early grade-floorplan-check grade-eco-patch
 CHECK_NEEDS_synth = tools
 CHECK_NEEDS_place = synth
@@ -161,6 +161,7 @@ signoff: all
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	signoff run $(GRADE_ECO_CONFIG) -j 8 --out $(BUILD)/signoff-$(GRADE_ECO) || status=1; \
 	$(MAKE) --no-print-directory grade-eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-eco-trace || status=1; \
 	test $$status -eq 0
 
 FORCE:
