@@ -35,6 +35,8 @@ lappend spare_groups regport {u_regport.*} $select_spares
 # The register-port counters, the MAC write-back through the bypass and the
 # adder into the MAC operands lead at sign-off (+23 ps at SS on the second
 # run), so repair after routing keeps 25 ps in hand there, which puts
-# faster cells on those paths alone. Hold at FF was +6.4 ps.
+# faster cells on those paths alone. Detailed routing took up to 5 ps of
+# the hold margin, and a parent's flat timing reads hold inside a block 4
+# to 6 ps worse, so repair keeps 12 ps of hold.
 set route_setup_margin 25
-set route_hold_margin 8
+set route_hold_margin 12
