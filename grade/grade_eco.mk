@@ -211,7 +211,12 @@ grade-eco-picture: $(GRADE_ECO_LAYOUT)
 		-gravity northwest -append +repage -dither None -colors 24 PNG8:$(GRADE_ECO_PICTURE)
 	@grep -E '^picture: wrote' $(GRADE_ECO_FLOW)/logs/picture.log
 
-.PHONY: grade-eco-wiring grade-eco-picture
+# Masks that the revision changes, each drawing layer of both GDS files flattened and compared
+grade-eco-masks: $(GRADE_ECO_FLOW)/final.gds
+	@mkdir -p $(GRADE_ECO_FLOW)/reports
+	@$(VIEWS_PYTHON) scripts/mask_diff.py $(GRADE_BUILD)/flow/final.gds $< | tee $(GRADE_ECO_FLOW)/reports/masks.txt
+
+.PHONY: grade-eco-wiring grade-eco-picture grade-eco-masks
 
 # DRC windows that hold the changed wiring, and how far the draws have reached them
 GRADE_ECO_DRAWS ?= $(wildcard $(BUILD)/signoff-$(GRADE_ECO) $(BUILD)/signoff-ge-drc-s*)
