@@ -11,8 +11,8 @@ gds = "build/exu_1106/eco/flow/final.gds"
 [frozen]
 start = "build/exu_1106/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "The convergent-rounding revision of the 1105.92 MHz grade is to reuse the grade's base layers, with every cell, fill and taps included, keeping its master, place and orientation and the rounding logic made from spare gates in metal. The spares cannot build it (the decisions need 120 input joins, the spare gates give 99), so new cells stand where no spare lies within 6 um, and base_layers and the cell goal stay pending. The changed nets, and the nets whose M1 or M2 wiring crosses a new cell, are routed again with every other wire held, so the power grid above M7 keeps its wires and vias."
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "The convergent-rounding revision of the 1105.92 MHz grade reuses the grade's base layers: every cell, fill and taps included, keeps its master, place and orientation, and the rounding decision of each lane is built from the spare gates that the grade placed for it. Only the nets that gained or lost a pin are routed again, on M2 to M6 with every other wire held, so V6 and the layers above keep their wires and vias."
 
 # No cell added, removed, resized or moved
 [[goal]]
