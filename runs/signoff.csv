@@ -20,37 +20,37 @@ exu_1106,bench_cycles,4773
 exu_1106,bench_macs_per_cycle,8
 exu_1106,bench_sb_ops_per_cycle,1
 exu_1106,bench_stall_rate,0
-exu_1106,cell_area_um2,5583.16
+exu_1106,cell_area_um2,5594.33
 exu_1106,core_area_um2,13585.2
 exu_1106,die_area_um2,14671.1
 exu_1106,excepted_endpoints,880
 exu_1106,exceptions,17
-exu_1106,hold_slack_ns,0.008172
+exu_1106,hold_slack_ns,0.007573
 exu_1106,max_delays_ns,0.90422
 exu_1106,period_ns,0.90422
-exu_1106,power_mw,102.594
-exu_1106,setup_slack_ns,0.044482
+exu_1106,power_mw,102.61
+exu_1106,setup_slack_ns,0.041484
 exu_1106,synth_cells,29273
 exu_1106,timed_endpoints,23326
-exu_1106,wire_length_um,408997
+exu_1106,wire_length_um,407434
 exu_1106_eco,bench_cycles,4773
 exu_1106_eco,bench_macs_per_cycle,8
 exu_1106_eco,bench_sb_ops_per_cycle,1
 exu_1106_eco,bench_stall_rate,0
-exu_1106_eco,cell_area_um2,5595.92
+exu_1106_eco,cell_area_um2,5594.33
 exu_1106_eco,core_area_um2,13585.2
 exu_1106_eco,die_area_um2,14671.1
-exu_1106_eco,eco_cells_changed,98
+exu_1106_eco,eco_cells_changed,0
 exu_1106_eco,excepted_endpoints,880
 exu_1106_eco,exceptions,17
-exu_1106_eco,hold_slack_ns,0.008172
+exu_1106_eco,hold_slack_ns,0.007589
 exu_1106_eco,max_delays_ns,0.90422
 exu_1106_eco,period_ns,0.90422
-exu_1106_eco,power_mw,102.624
-exu_1106_eco,setup_slack_ns,0.018544
+exu_1106_eco,power_mw,102.655
+exu_1106_eco,setup_slack_ns,0.041482
 exu_1106_eco,synth_cells,29289
 exu_1106_eco,timed_endpoints,23326
-exu_1106_eco,wire_length_um,409787
+exu_1106_eco,wire_length_um,409169
 exu_eco,bench_cycles,4592
 exu_eco,bench_macs_per_cycle,8
 exu_eco,bench_sb_ops_per_cycle,1
