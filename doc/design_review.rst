@@ -10,7 +10,8 @@ reading and S1 to S5 from a second reading of the revised architecture. T1
 was found later, by the sign-off's gate-level runs from random power-up
 states. U1 to U3 come from the review of release 1.0's implementation, and
 are covered in release 1.1. W1 to W5 come from the review of release 1.1,
-and are covered in release 1.2. The tests are runs of the testbench, chosen
+and are covered in release 1.2. X1 to X5 come from the review of release
+1.2, and are covered in release 1.3. The tests are runs of the testbench, chosen
 with ``+test=NAME``.
 
 .. list-table::
@@ -261,3 +262,57 @@ with ``+test=NAME``.
        built under the shared file, is unchanged.
      - The grade's timing checks on its released layout under the new file
        (run g4), and the grade's ECO sign-off
+   * - X1
+     - The grade's spare plan gave at most 99 input joins against the 120 of
+       the one pending change, so its rounding revision added 98 cells and
+       was not metal-only.
+     - high
+     - The grade is placed again with each lane's spare group sized by the
+       count (the patch's gates of each function plus half again, in SLVT at
+       x2, 55 joins against 34) and placed between the lane's accumulator
+       bits and the read path loads of their half bit, both found by query.
+       ``make grade-eco-count`` fails unless each lane's own group covers
+       the patch by function and in joins within the reach. The ECO stage
+       takes each lane's own spares first and adds no cell.
+     - The grade's sign-off on run g7, the count on g7, and the grade's ECO
+       revision (run ge11) signed off with no cell added, moved or resized
+       and ``base_layers`` kept
+   * - X2
+     - The grade's layout flow read the base's shift constraints (crossings
+       and resets bound to 1017.25 ps), while its sign-off and views read
+       the grade's own (904.22 ps), so flow and sign-off timed the shift
+       mode differently.
+     - medium
+     - The grade's layout flow, its own checks, its path-class and spare
+       reports and the ECO stages read ``constraints/exu_1106_shift.sdc``.
+     - The grade's layout and sign-off (run g7)
+   * - X3
+     - The recorded base workload trace went stale when the testbench's
+       reset changed, and was recorded again by hand only when a later
+       comparison needed it, because no regular run compared it.
+     - medium
+     - ``make check`` runs the loop-closure trace comparison (the direct
+       form against ``tests/cases/base_trace.txt``), and ``make signoff``
+       runs the grade ECO's trace comparison. Each fails on a changed
+       trace line.
+     - ``make check`` (bench lane) and ``make signoff``; both comparisons
+       were seen to fail on a copy with one trace line changed
+   * - X4
+     - DRC window 15,7, which holds changed wiring of the grade's ECO
+       revision, was never drawn; the draws stopped at 28 of 40.
+     - medium
+     - The windows that hold changed wiring of the new ECO revision are
+       listed, and further sign-off DRC draws, each with its own seed and
+       output folder, run until every such window is drawn or 40 draws have
+       run.
+     - The DRC draws of run ge11 in the DRC record
+   * - X5
+     - The ECO routing holds every other net by rewriting the DEF into
+       special wiring on a claim about the router that no recorded run
+       shows.
+     - low
+     - ``make grade-eco-route-probe`` routes the changed nets once with the
+       router's own incremental routing alone, on a scratch copy, and
+       counts the other nets whose wiring changed. It moved the pin access
+       of one other net on V1 to M3, so the hold stays.
+     - The probe on run ge11, and on release 1.2's revision (4 other nets)

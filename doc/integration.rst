@@ -396,8 +396,8 @@ of the base revision, and rounds MAC write-back half up as the base does, so
 it takes the same place in your floorplan and the same abstract serves both.
 Its placement and clock tree are its own, so use its own timing models,
 netlist, parasitics and constraints, from ``build/views/exu_1106/``. The
-figures below come from its sign-off run g3, which ended in SIGNOFF PASS
-(runs/grade.rst).
+figures below come from its sign-off run g7 of release 1.3, which ended in
+SIGNOFF PASS (runs/grade.rst).
 
 ``cfg_clk`` stays at 50 MHz, scan shift at 100 MHz, and the uncertainty and
 derates are those of the base. The ``core_clk`` port budgets keep their
@@ -420,22 +420,23 @@ registers, and sign-off allows 45.2 ps (5% of the period).
 ======  ==============================  ====================  ========================
 corner  ``core_clk`` mean arrival (ps)  port register spread  ``cfg_clk`` mean arrival
 ======  ==============================  ====================  ========================
-SS      259.5                           22.8 ps               73.3 ps
-TT      189.5                           16.5 ps               52.3 ps
-FF      150.3                           12.5 ps               41.0 ps
+SS      260.5                           17.2 ps               73.5 ps
+TT      190.4                           12.1 ps               52.5 ps
+FF      151.4                           9.3 ps                41.1 ps
 ======  ==============================  ====================  ========================
 
 The sustained workload draws 102.6 mW at TT (about 147 mA at 0.7 V), of
 which the macros draw 89.3 mW, each rated at 2.82 mW at this clock, and
-leakage 1.34 mW with 1.1% of the cells in SLVT. The block's static IR drop
+leakage 1.35 mW with 2.7% of the cells in SLVT. The block's static IR drop
 is 2.27% (15.9 mV) on ``VDD`` and 2.02% (14.2 mV) on ``VSS``, so your grid
 may drop 0.73% (5.1 mV) and 0.98% (6.8 mV) of the 3% that the two share.
 Both worst points lie at the macro ``u_regfile.u_ram_st_even.u_macro``.
 
-The grade's spare cells stand by each lane's accumulators, both operand
-selects and the register port, rather than in one room, and include spare
-flip-flops on ``core_clk``. They are tied off, and are not on the scan
-chains.
+The grade's spare cells are planned for the convergent rounding: each
+lane's group holds the gates of that change plus half again, in SLVT, by
+the lane's accumulators. Smaller groups stand at both operand selects and
+the register port, and every group includes spare flip-flops on
+``core_clk``. They are tied off, and are not on the scan chains.
 
 Convergent rounding on the grade
 --------------------------------

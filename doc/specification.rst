@@ -796,6 +796,62 @@ the upper straps were halved in pitch. The routed block measures 2.02% on VDD
 (14.1 mV) and 1.80% on VSS, with the worst point in the macro row. These
 figures rest on the macro's typical-only view.
 
+Spare cells of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade holds its spare cells for one pending change, the
+convergent rounding of MAC write-back (the ECO revision), so that its
+approval costs metal masks only. The change is the same in every lane. Each
+accumulator set decides its rounding from the inverted outputs of its 16 low
+bits, ``round_n = acc_n[14] | (acc_n[15] & acc_n[13] & ... & acc_n[0])``, and
+feeds the decision to the read path load of the half bit. The decision joins
+16 signals into one, so a set needs 15 joins and a lane 30. A gate of n
+inputs joins n - 1 signals, and an inverter or a flop joins none.
+
+Synthesized onto the spare functions without AND2 and OR2, the decision of a
+lane takes 30 gates in 4 levels, with 34 joins. The plan gives each lane's
+group the count of each function plus half again, rounded up:
+
+========  =========  ==========  =========
+function  per lane   lane group  joins
+========  =========  ==========  =========
+NAND2     14         21          21
+NOR2      8          12          12
+OA21      4          6           12
+AO21      2          3           6
+INV       2          3           0
+total     30         45          51
+========  =========  ==========  =========
+
+Each lane group also keeps two XOR2, one AND2, one OR2 and two scan flops for
+other changes, and the groups at the MAC and shift/branch operand selects and
+in the register port keep their general mix of 10 cells (two NAND2, two
+NOR2, two INV and one each of XOR2, AO21, OA21 and a scan flop). That is 4 x
+51 + 3 x 10 = 234 spare cells and 23 tie cells, 257 of the grade's 36,692
+placed cells (0.7%).
+
+The decision must fit between the latest accumulator bit and the required
+time of its read path load. In the grade's layout of release 1.2 that budget
+was 109 to 164 ps at SS (lane 3's second set had the least), and the
+decision's output must also cross the 20 to 28 um from the bits to the load.
+Synthesis estimates the decision's 4 levels, before wires, at 106.4 ps in RVT
+x2 gates, 80.4 ps in LVT and 69.4 ps in SLVT. So RVT leaves lane 3 nothing
+for the wires, LVT 29 ps and SLVT 40 ps, and in release 1.2 the wires of RVT
+spares added 13 to 25 ps a level. The 45 planned gates of each lane are
+therefore SLVT. Their drive is x2, the strongest NAND2, NOR2, AO21 and OA21
+that the library holds, because the last level drives the long wire to the
+load. The 180 SLVT spares leak about 1.6 uW at TT (the library's mean over
+input states), against 0.16 uW as LVT, and 1.35 mW for the whole grade.
+
+Each lane's group is placed as a square grid at a 2 um pitch around a point
+found from the netlist after global placement: the centre of the lane's 32
+low accumulator registers, moved a quarter of the way toward the centre of
+the read path loads of their half bit. The first level of the decision then
+lies among the registers and the last level nearer the load. The ECO stage
+takes each gate's spare from the lane's own group first, within 20 um of
+the mean of the gate's placed pins. At 15 um one first-level NAND2 of lane
+3, whose registers reach 3 um past the group, found no spare.
+
 Revisions
 ---------
 
@@ -876,6 +932,12 @@ period at SS                           1017.25 ps          904.22 ps
 =====================================  ==================  ==================
 
 The grade's sign-off configuration is ``signoff/exu_1106.toml``, its
-functional constraints ``constraints/exu_1106_func.sdc`` and its layout
-settings ``flow/exu_1106.tcl``. Scan shift uses the base's constraints.
+functional constraints ``constraints/exu_1106_func.sdc``, its scan-shift
+constraints ``constraints/exu_1106_shift.sdc`` (the base's, with the
+crossings and resets bound to 904.22 ps) and its layout settings
+``flow/exu_1106.tcl``. The layout flow, the sign-off and the views read the
+same two constraint files. The grade's spare cells are planned for the
+convergent-rounding ECO (see "Spare cells of the speed grade" above), and
+its ECO revision ``exu_1106_eco`` is that change in metal
+(``signoff/exu_1106_eco.toml``).
 

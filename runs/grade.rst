@@ -6,8 +6,9 @@ The grade ``exu_1106`` is the released RTL built for ``core_clk`` at
 to the same share of the period. It keeps the ports, pins, pin order and
 outline of the 983.04 MHz base, and the sign-off's ``frozen`` check holds
 its layout to the base's routed ``final.def``. ``make grade-layout`` builds
-it in ``build/exu_1106`` with ``constraints/exu_1106_func.sdc`` and the
-settings in ``flow/exu_1106.tcl``, and ``make grade-classes`` and ``make
+it in ``build/exu_1106`` with ``constraints/exu_1106_func.sdc``,
+``constraints/exu_1106_shift.sdc`` (from release 1.3) and the settings in
+``flow/exu_1106.tcl``, and ``make grade-classes`` and ``make
 grade-spares`` give the tables below. Slack is at SS and hold at FF.
 
 Runs
@@ -69,7 +70,7 @@ own checks (``make grade-own-checks``)    4 of 4 (scan shift, X after
                                           reset, clock arrival, SLVT 1.1%)
 ========================================  ==================================
 
-The placed layout of g3 is ``doc/exu_1106_layout.png``. Both loops and
+The placed layout of g3 is in release 1.2's ``doc/exu_1106_layout.png``. Both loops and
 every class now have 40 ps or more at SS. No RTL change was
 needed, because every class closed by the implementation alone.
 
@@ -167,3 +168,89 @@ placement read with the grade's settings (``FAIL spares: 96 spare cells, 0
 of them flops, in 8 of 7 groups``). ``make grade-spares`` fails on a stage
 without spares (``FAIL: no spare cells in 4_scan``), and
 ``scripts/congestion_map.py`` stops on a report line that it cannot parse.
+
+Release 1.3: spares planned for the rounding change
+---------------------------------------------------
+
+The grade is laid out again with the spare plan of the specification: each
+lane's group holds the convergent-rounding patch's gates of each function
+plus half again, in SLVT at x2, and is placed by query between the lane's
+accumulator bits and the read path loads of their half bit. The layout flow
+now also reads the grade's own shift constraints
+(``constraints/exu_1106_shift.sdc``), as its sign-off does. RTL, limits,
+outline, pins and every other setting are those of g3.
+
+====  ==========================================  ================  ==========  =========  ====================================
+run   change                                      stage reached     WNS (ps)    hold (ps)  result
+====  ==========================================  ================  ==========  =========  ====================================
+g6    the spare plan, and the grade's shift       sign-off          +40.9       +3.5       SIGNOFF PASS, 30 checks; hold at FF
+      constraints in the flow                                                              3.5 ps after the flow's +4.9
+g7    repair after routing keeps 12 ps of hold    sign-off          +41.5       +7.6       SIGNOFF PASS, 29 checks, recorded
+      in hand, not 8
+====  ==========================================  ================  ==========  =========  ====================================
+
+g6 met every check, but detailed routing took 3 ps of the 8 ps of hold that
+repair left in hand, and the worst hold path at FF (``lastwrite_q[32]`` to
+an entry of the bank 1 load queue) kept 3.5 ps. A parent's flat timing reads
+hold inside a block 4 to 6 ps worse, so g7 keeps 12 ps. Its flow ended at
++8.8 ps of hold and +36.7 ps of setup, with 389 more cells than g6 (hold
+buffers).
+
+The sign-off of g7 (``signoff run signoff/exu_1106.toml --record``) passed
+29 checks and recorded the grade's row again in ``runs/signoff.csv``:
+
+========================================  ==============================  ==============================
+figure                                    g3                              g7
+========================================  ==============================  ==============================
+setup slack, func at SS / TT / FF         +44.5 / +266.6 / +298.2 ps      +41.5 / +262.5 / +299.9 ps
+setup slack, shift at SS                  +337.2 ps (g5)                  +340.7 ps
+hold slack at SS / TT / FF                +22.9 / +15.4 / +8.2 ps         +21.3 / +13.0 / +7.6 ps
+port register spread, SS / TT / FF        22.8 / 16.5 / 12.5 ps           17.2 / 12.1 / 9.3 ps
+clock latency, skew, slew                 260 ps, 33.1 ps, 39.9 ps        260 ps, 30.5 ps, 33.0 ps
+cells, synthesized / placed               29,273 / 36,778                 29,273 / 37,081
+cell area, utilization                    5,583 um2, 59.1%                5,594 um2, 59.1%
+power, workload at TT                     102.6 mW (leakage 1.34)         102.6 mW (leakage 1.35)
+static IR drop, VDD / VSS                 2.27% / 2.02%                   2.27% / 2.02%
+DRC, LVS, routing                         0 violations, LVS pass          0 violations, LVS pass
+own checks                                4 of 4, SLVT 1.1%               4 of 4, SLVT 2.7%
+========================================  ==============================  ==============================
+
+
+The spares cost 257 cells (234 spares and 23 tie cells, 0.7% of the placed
+cells), 2.7% of cells in SLVT against 1.1% in g3 (990 against 421, the 180
+planned spares among them), and about 1.6 uW of leakage at TT. Placement
+legalizes them among the accumulator registers, which cost nothing that the
+classes show: every class keeps 36 ps or more at SS, and the worst path is
+still a register-port counter.
+
+===============  ============  ============
+class            g3 final      g7 final
+===============  ============  ============
+counters         +40.3         +36.7
+adder, SB        +80.8         +77.6
+adder, MAC       +71.0         +67.2
+accumulate       +156.6        +161.8
+macro read       +385.7        +350.5
+write-back       +66.5         +55.2
+port inputs      +196.6        +184.5
+port outputs     +187.3        +196.1
+block            +40.3         +36.7
+===============  ============  ============
+
+The spares of each function within 20 um of each lane's write-back logic
+(``make grade-spares``) now number 112 to 122 a lane, against 49 to 58 in
+g3:
+
+======  =====  =====  =====  ======  =====  =====  =====  =====  =====  =====
+lane    AND2   AO21   INV    NAND2   NOR2   OA21   OR2    XOR2   flop   total
+======  =====  =====  =====  ======  =====  =====  =====  =====  =====  =====
+0       2      8      8      44      26     14     2      6      6      116
+1       2      8      10     46      28     14     2      6      6      122
+2       2      7      8      45      27     13     2      6      5      115
+3       2      7      8      44      26     13     2      5      5      112
+======  =====  =====  =====  ======  =====  =====  =====  =====  =====  =====
+
+The global route of g7's final layout, routed afresh by ``make
+grade-eco-wiring``, has 840 overflow entries with a peak of 110 tracks in
+a 10 um tile, against 870 and 113 for g3. The placed layout of g7 is
+``doc/exu_1106_layout.png``.

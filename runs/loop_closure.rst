@@ -116,6 +116,17 @@ in release 1.2, and the direct form still matches it::
 All eleven bench runs of the design description also pass on the direct form
 (``make loops-bench``, "11 passed, 0 failed").
 
+From release 1.3, ``make check`` runs ``make loops-trace`` in its bench lane
+(about 34 s with the testbench built afresh), so a recorded trace that no
+longer matches the bench fails there. With one line of a copy of the
+recorded trace changed (``st_data`` at edge 1248) and given as
+``LOOPS_REFERENCE``, the comparison fails, and the lane counts the failure::
+
+    < TRACE 1248 0 1 00000000fffffffe 0 0 00000000 0 00000000 00
+    > TRACE 1248 0 1 00000000ffffffff 0 0 00000000 0 00000000 00
+    loops-trace: FAIL
+    == loops-trace: FAILED in 2 s
+
 What the figures show
 ---------------------
 
