@@ -452,10 +452,23 @@ constraints are the grade's (``constraints/exu_1106_func.sdc`` and
 ``constraints/exu_1106_shift.sdc``) with the reference pins of its own
 layout.
 
-It is not a metal-only change. Beside 22 spare gates wired in metal, it
-adds 98 cells, so its base layers differ from the grade's where those cells
-stand, and every layer from M1 to M7 with the vias from V1 to V6 carries
-changed wiring. V7, M8, V8 and M9 are the grade's: the power grid above M7
-is unchanged. Its worst setup slack at SS is +18.5 ps, on a rounding path
-of lane 1, against +44.5 ps for the grade; hold, power and IR drop are the
-grade's to within 0.1 ps, 0.1 mW and 0.01%.
+It is a metal-only change. Every cell of the grade, fill and taps
+included, keeps its master, place and orientation, and the rounding decision
+of each lane is built from 30 of the spare gates that the grade placed for
+it. The masks that differ from the grade's are these ten, as a layer-by-layer
+comparison of the two GDS files shows:
+
+======================  ================================================
+masks                   state against the grade
+======================  ================================================
+base layers, M1         unchanged
+V1, V2, V3, V4, V5      changed
+M2, M3, M4, M5, M6      changed
+V6, M7, V7, M8, V8, M9  unchanged, with every wire and via
+======================  ================================================
+
+M1 stays as it was because each new V1 cut lands on a cell pin. So an
+approval of the rounding revision costs the ten masks from V1 to M6. Its
+worst setup slack at SS is +41.5 ps and its hold +7.6 ps at FF, both the
+grade's, and its rounding paths keep 47 ps or more at SS. Power and IR drop
+are the grade's to within 0.1 mW and 0.01%.

@@ -827,7 +827,7 @@ Each lane group also keeps two XOR2, one AND2, one OR2 and two scan flops for
 other changes, and the groups at the MAC and shift/branch operand selects and
 in the register port keep their general mix of 10 cells (two NAND2, two
 NOR2, two INV and one each of XOR2, AO21, OA21 and a scan flop). That is 4 x
-51 + 3 x 10 = 234 spare cells and 23 tie cells, 257 of the grade's 36,692
+51 + 3 x 10 = 234 spare cells and 23 tie cells, 257 of the grade's 37,081
 placed cells (0.7%).
 
 The decision must fit between the latest accumulator bit and the required
