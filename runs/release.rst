@@ -116,3 +116,48 @@ items of ``signoff/pending``, since nothing may be open under them: the
 base layers of a metal-only change and the goal of no cell added. Both stay
 listed with their cause, the count that no metal-only change on the
 grade's spares can build the rounding. Every other check passed.
+
+
+Release 1.3
+-----------
+
+Release 1.3 places the grade again with its spares planned for the
+convergent rounding (g7) and builds the grade's rounding revision on it as
+a metal-only change (ge11). ``make signoff`` rebuilt and signed off all four
+configurations from a clean checkout, and the release bars ran on the grade
+and on its ECO revision.
+
+=====  ==================================================  ==========================================
+run    command                                             result
+=====  ==================================================  ==========================================
+b5     ``signoff run signoff/exu_1106.toml -j 8            SIGNOFF PASS, 30 checks passed, antenna,
+       --release``                                         rebuilt, levels and faults not
+                                                           applicable, record within 2% of g7
+b6     ``signoff run signoff/exu_1106_eco.toml -j 8        SIGNOFF PASS, 30 checks passed, antenna,
+       --release``                                         rebuilt, levels and faults not
+                                                           applicable, record within 2% of ge11
+c4     ``make signoff`` from a clean checkout of           SIGNOFF PASS on all four configurations
+       commit 356bbb5, with an empty build folder          (28, 29, 29 and 29 checks passed), own
+                                                           checks 4 of 4 on each layout, the grade
+                                                           ECO's trace equal; 143 min
+v4     ``make views`` in the same checkout after c4        every view of all four read back within
+                                                           0.1 ps of its sign-off, 253 s
+=====  ==================================================  ==========================================
+
+c4 rebuilt synthesis, the base's layout, the ECO revision on it, the grade
+and the grade's ECO revision, signed off each, ran the own checks on each
+layout and compared the grade ECO's workload trace (``make
+grade-eco-trace``, now part of ``make signoff``). The ``final.def`` of the
+base and its ECO revision have the same SHA-256 as r16 and e4
+(``1a6d2e63...`` and ``bfd27c92...``), and those of the grade and its ECO
+revision the same as g7 and ge11 (``3969afe2...`` and ``a9347eef...``), so
+every layout of the release is rebuilt bit for bit from the committed
+files. The later commits change documents and records only.
+
+In the clean checkout the ``lock`` check found no locked copy of the limits
+beside the checkout and reported not applicable; the runs in the working
+tree (g7, ge11, b5 and b6) compared the lock and passed it.
+
+Both release runs found nothing open. The grade's ECO revision has no
+pending list any more: its base layers are kept and no cell is added, so
+the items that stood in ``signoff/pending`` in release 1.2 are removed.

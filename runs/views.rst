@@ -95,9 +95,9 @@ under the sign-off's.
 
 ::
 
-    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 laypnr -no_init -no_splash -exit -threads 4 flow/views_read_lef.tcl
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 $(PNR) $(PNR_FLAGS) flow/views_read_lef.tcl
     lef: exu 168.75 x 86.94 um, 366 pins north on M5, 96 west on M4, VDD 15 shapes on M9, VSS 15 shapes on M9, metal blocked on M1 M2 M3 M4 M5 M6 M7 M8
-    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 laypnr -no_init -no_splash -exit -threads 4 flow/views_read_models.tcl
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 $(PNR) $(PNR_FLAGS) flow/views_read_models.tcl
     liberty: core_clk to core_clk (period): SS 863.9, TT 614.5, FF 502.1 ps
     liberty: core_clk to core_clk (width): SS 109.5, TT 72.0, FF 62.1 ps
     liberty: cfg_clk to cfg_clk (period): SS 466.9, TT 339.2, FF 267.2 ps
@@ -113,12 +113,12 @@ under the sign-off's.
     liberty: cfg_clk to cfg_wdata[0] (setup): SS 47.9, TT 28.2, FF 20.0 ps
     liberty: cfg_clk to cfg_wdata[0] (hold): SS 2.2, TT 6.2, FF 9.8 ps
     liberty: exu_SS.lib, exu_TT.lib and exu_FF.lib read, clock-to-output, period and pulse width fall from SS to TT to FF
-    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 VIEWS_SDC=build/views/exu_1106/exu_func.sdc VIEWS_SIGNOFF=build/signoff-exu_1106/report.json VIEWS_SIGNOFF_RUN=exu_1106 VIEWS_SLACK_TOLERANCE=1.0 VIEWS_TIMER_SETTING='set_joint_inputs 0' laypnr -no_init -no_splash -exit -threads 4 flow/views_read_netlist.tcl
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 VIEWS_SDC=build/views/exu_1106/exu_func.sdc VIEWS_SIGNOFF=build/signoff-exu_1106/report.json VIEWS_SIGNOFF_RUN=exu_1106 VIEWS_SLACK_TOLERANCE=1.0 VIEWS_TIMER_SETTING='set_joint_inputs 0' $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
     sdc: exu_func.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[21]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].lastwrite_q[14]$_DFF_P_/CLK (762)
     netlist: 213140 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack 40.3 ps, hold slack 23.1 ps
     signoff: exu_func.sdc at SS with inputs one by one, on exu.spef: setup slack 40.4 ps, hold slack 23.1 ps; on the parasitics of sign-off exu_1106: setup slack 44.42 ps, hold slack 22.91 ps
     signoff: sign-off exu_1106 (build/signoff-exu_1106/report.json, PASS), func at SS: setup slack 44.48 ps, hold slack 22.93 ps; read-back on its parasitics -0.06 and -0.02 ps from it, within 1.0 ps
-    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 VIEWS_SDC=build/views/exu_1106/exu_shift.sdc VIEWS_SIGNOFF=build/signoff-exu_1106/report.json VIEWS_SIGNOFF_RUN=exu_1106 VIEWS_SLACK_TOLERANCE=1.0 VIEWS_TIMER_SETTING='set_joint_inputs 0' laypnr -no_init -no_splash -exit -threads 4 flow/views_read_netlist.tcl
+    $ VIEWS_DB=build/exu_1106/flow VIEWS_OUT=build/views/exu_1106 VIEWS_SDC=build/views/exu_1106/exu_shift.sdc VIEWS_SIGNOFF=build/signoff-exu_1106/report.json VIEWS_SIGNOFF_RUN=exu_1106 VIEWS_SLACK_TOLERANCE=1.0 VIEWS_TIMER_SETTING='set_joint_inputs 0' $(PNR) $(PNR_FLAGS) flow/views_read_netlist.tcl
     sdc: exu_shift.sdc read without /opt/signoff/sdc.tcl: it sources no file and defines no at_mean_arrival, and 916 of its 916 port delays count from the pins u_regport.cfg_wdata_q[21]$_DFFE_PP_/CLK (154), u_wsteer.g_bank[0].lastwrite_q[14]$_DFF_P_/CLK (762)
     netlist: 213140 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 434.7 ps, hold slack 23.1 ps
     signoff: exu_shift.sdc at SS with inputs one by one, on exu.spef: setup slack 442.4 ps, hold slack 23.1 ps; on the parasitics of sign-off exu_1106: setup slack 450.18 ps, hold slack 22.91 ps
@@ -240,3 +240,31 @@ the base's views with that SDC) the read-back recipe stops with
 ``make: *** [flow/views.mk:133: .../readback.txt] Error 1`` and writes no
 ``readback.txt``. The committed ``constraints/exu_func.sdc`` read the same
 way stops at once with ``FAIL: exu_func.sdc sources /opt/signoff/sdc.tcl``.
+
+Release 1.3
+-----------
+
+Run v4 was ``make views`` in the clean checkout of run c4 (commit 356bbb5),
+right after its ``make signoff``. It built and read back the views of all
+four configurations in 253 s with no layout step, each compared with the
+sign-off run of the same checkout. The base and the ECO revision read back
+as in v3. The grade (g7's layout) and its metal-only ECO revision (ge11's)
+came within 0.1 ps of their sign-off's worst setup and hold slack at SS in
+both modes. The grade:
+
+::
+
+    signoff: sign-off exu_1106 (build/signoff-exu_1106/report.json, PASS), func at SS: setup slack 41.48 ps, hold slack 21.33 ps; read-back on its parasitics -0.05 and +0.08 ps from it, within 1.0 ps
+    signoff: sign-off exu_1106 (build/signoff-exu_1106/report.json, PASS), shift at SS: setup slack 340.72 ps, hold slack 21.33 ps; read-back on its parasitics -0.03 and +0.08 ps from it, within 1.0 ps
+
+The grade's ECO revision:
+
+::
+
+    lef: exu 168.75 x 86.94 um, 366 pins north on M5, 96 west on M4, VDD 15 shapes on M9, VSS 15 shapes on M9, metal blocked on M1 M2 M3 M4 M5 M6 M7 M8
+    liberty: core_clk to core_clk (period): SS 867.5, TT 618.2, FF 510.0 ps
+    netlist: 213137 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack 36.7 ps, hold slack 23.8 ps
+    signoff: sign-off exu_1106_eco (build/signoff-exu_1106_eco/report.json, PASS), func at SS: setup slack 41.48 ps, hold slack 21.36 ps; read-back on its parasitics -0.05 and +0.08 ps from it, within 1.0 ps
+    netlist: 213137 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 322.1 ps, hold slack 23.8 ps
+    signoff: sign-off exu_1106_eco (build/signoff-exu_1106_eco/report.json, PASS), shift at SS: setup slack 340.72 ps, hold slack 21.36 ps; read-back on its parasitics -0.03 and +0.08 ps from it, within 1.0 ps
+    gds: top cell exu, 168.750 x 86.940 um, 183 cells, 43 layers
