@@ -130,3 +130,47 @@ b4     the release bars on ge7's layout        FAIL on the two        `Release b
 v3     ``make views`` on all four              every view read back   `Hand-off views <views.rst>`_
                                                within 0.1 ps
 =====  ======================================  =====================  ==============================================
+
+Runs of release 1.3
+-------------------
+
+Each row is a run of the grade placed again with its spares planned for the
+convergent rounding, or of its metal-only rounding revision. Slack is at SS
+for setup and at FF for hold.
+
+=====  ======================================  =====================  ==============================================
+run    change or purpose                       result                 record
+=====  ======================================  =====================  ==============================================
+g6     the spare plan, and the grade's shift   SIGNOFF PASS, 30       `1105.92 MHz grade <grade.rst>`_
+       constraints in the layout flow          passed; +40.9 ps,
+                                               hold +3.5 ps
+ge8    metal-only on g6, reach 15 um           stopped, one NAND2     `Grade ECO <grade_eco.rst>`_
+                                               without a spare
+ge9    each lane's own group first             stopped, the same      `Grade ECO <grade_eco.rst>`_
+                                               gate
+ge10   reach 20 um                             every check passed     `Grade ECO <grade_eco.rst>`_
+                                               but ``record``; 0
+                                               cells added
+g7     repair keeps 12 ps of hold,             SIGNOFF PASS,          `1105.92 MHz grade <grade.rst>`_
+       ``--record``                            +41.5 ps, hold
+                                               +7.6 ps, recorded
+ge11   ge10's stage on g7, ``--record``        SIGNOFF PASS, 29       `Grade ECO <grade_eco.rst>`_
+                                               passed, 0 cells
+                                               added, recorded
+rp1    the router's incremental routing alone  1 other net changed    `Grade ECO <grade_eco.rst>`_
+       on a copy of ge11 (``make
+       grade-eco-route-probe``)
+t2     ``make grade-eco-trace`` on ge11        equal edge for edge    `Grade ECO <grade_eco.rst>`_
+b5     the release bars on g7's layout         SIGNOFF PASS, 30       `Release bars <release.rst>`_
+                                               passed
+b6     the release bars on ge11's layout       SIGNOFF PASS, 30       `Release bars <release.rst>`_
+                                               passed
+d2     further DRC draws of ge11, one seed     26 draws reached all   `DRC coverage <drc.rst>`_
+       each                                    21 windows of changed
+                                               wiring, 0 violations
+c4     ``make signoff`` from a clean checkout  all four layouts bit   `Release bars <release.rst>`_
+       of all four configurations              for bit; SIGNOFF PASS
+                                               on all four
+v4     ``make views`` on all four              every view read back   `Hand-off views <views.rst>`_
+                                               within 0.1 ps
+=====  ======================================  =====================  ==============================================

@@ -403,3 +403,70 @@ draws::
     1  #.#####.######..#
     0  ..###.###########
        01234567890123456
+
+
+Release 1.3: the grade's metal-only ECO revision
+------------------------------------------------
+
+The grade was placed again (g7), so the draws of the release 1.1 grade
+(``f84b50ac...``) and of release 1.2's ECO revision no longer apply. The
+draws of this release went to ge11, whose ``final.def`` begins with
+a9347eef. A seed does not draw the same windows on the new layouts as on
+the old ones (seed 1 drew window 4,6 on release 1.2's revision and not on
+ge11), so the seeds ran in order from 1, two or three at a time beside the clean rebuild and its
+sign-offs, which the wall times include. The changed wiring lies in 21
+windows::
+
+    15,4 1,5 2,5 13,5 14,5 15,5 16,5 0,6 1,6 2,6 3,6 4,6 13,6 14,6 15,6 16,6 0,7 1,7 2,7 3,7 14,7
+
+=======  ===========  ================================  =====  =============  =============  =============
+seed     new windows  changed windows reached           of 21  outside stock  stock markers  wall time (s)
+=======  ===========  ================================  =====  =============  =============  =============
+default  36           1,5 2,5 16,5 13,6 14,6 15,6       6      0              32,176         (ge11)
+1        22           14,5 3,6 1,7                      9      0              32,001         932
+2        14           15,4 2,6                          11     0              33,552         1174
+3        8            14,7                              12     0              32,178         991
+4        7            --                                12     0              31,912         1095
+5        11           13,5 1,6 2,7                      15     0              28,759         996
+6        6            --                                15     0              31,120         1004
+7        4            4,6                               16     0              33,330         1014
+8        6            16,6                              17     0              30,698         1404
+9        1            --                                17     0              32,202         1540
+10       1            --                                17     0              34,016         1312
+11       0            --                                17     0              31,931         1248
+12       3            3,7                               18     0              33,704         907
+13       1            --                                18     0              30,862         882
+14       3            --                                18     0              31,455         914
+15       1            15,5                              19     0              33,891         885
+16       2            --                                19     0              30,752         735
+17       0            --                                19     0              28,688         764
+18       2            --                                19     0              32,538         751
+19       3            --                                19     0              32,664         700
+20       2            0,7                               20     0              31,927         733
+21       2            --                                20     0              31,508         818
+22       2            --                                20     0              30,853         856
+23       1            --                                20     0              31,591         898
+24       1            --                                20     0              32,361         902
+25       1            0,6                               21     0              30,792         836
+=======  ===========  ================================  =====  =============  =============  =============
+
+The 26 draws (the default and seeds 1 to 25) found no violation and no
+marker outside the stock classes, so nothing needed a fix in the stage.
+They reached 140 of the 153 windows and 21 of the 21 windows of
+changed wiring. Every window of changed wiring was drawn, seed 25 drawing
+the last, so the draws stopped there, at 26 of the 40 at which they would
+end. The draws of seeds 26 to 28, which were running then, were stopped,
+their folders removed, and they are not counted. The grade (g7) has the default draw of its own
+sign-off alone. The map of the 26 draws::
+
+        8  ..##############.
+        7  ###############.#
+        6  #################
+        5  #################
+        4  #################
+        3  #################
+        2  #################
+        1  #.#.###.######..#
+        0  ..#.#.###########
+           01234567890123456
+    never drawn (13): 0,0 1,0 3,0 5,0 1,1 3,1 7,1 14,1 15,1 15,7 0,8 1,8 16,8

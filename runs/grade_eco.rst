@@ -3,12 +3,423 @@ Convergent rounding on the 1105.92 MHz grade
 
 The grade's ECO revision ``exu_1106_eco`` carries the convergent rounding of
 MAC write-back (``eco/rtl.patch``, the same change as the 983.04 MHz ECO
-revision) into the grade's routed layout. It was meant as a metal-only
-change on the spare cells that the grade placed for late changes, with every
-cell of the grade keeping its master, place and orientation.
+revision) into the grade's routed layout, as a change in metal on the spare
+cells that the grade holds for it. Every cell of the grade keeps its master,
+place and orientation, fill and taps included. Release 1.3 builds it on the
+grade laid out again with spares planned for this change (run g7, see the
+grade's record and the spare plan in the specification). Release 1.2's
+revision, on the earlier spares, added 98 cells. It stays below as the run
+that showed the shortfall.
+
+Metal-only revision (release 1.3)
+---------------------------------
+
+Count
+~~~~~
+
+``make grade-eco-count`` on g7 counts the patch (30 gates a lane, the same
+NAND2 and NOR2 form as in release 1.2, 34 joins) against the free spares
+within 20 um of each lane's 32 accumulator bits or its read loads. "own"
+counts the lane's own group, "near" every group, and the lanes 0 and 1 and
+the lanes 2 and 3 share their neighbourhoods. The count passes only if each
+lane's own group covers the patch by function and in joins.
+
+======  ======  ====  ===  =====  ====  ====  ====  ===  ====  ====  =====
+lane    kind    AO21  INV  NAND2  NOR2  OA21  AND2  OR2  SDFH  XOR2  joins
+======  ======  ====  ===  =====  ====  ====  ====  ===  ====  ====  =====
+each    needed  2     2    14     8     4     0     0    0     0     34
+each    own     3     3    21     12    6     1     1    2     2     55
+0 to 2  near    6     6    42     24    12    2     2    4     4     110
+3       near    6     5    42     24    12    2     2    4     4     110
+all     spares  15    18   90     54    27    4     4    11    11
+======  ======  ====  ===  =====  ====  ====  ====  ===  ====  ====  =====
+
+::
+
+    cover: each lane's own group holds free spares within 20.0 um for every gate of the patch by function, and 34 joins or more
+    bound: the decisions need 120 joins, the 223 spare gates give at most 247
+
+The same count on release 1.2's grade (g3) fails: each lane's own group
+holds 3 NAND2, 3 NOR2 and 2 OA21, 18 joins against 34.
+
+Each set's budget, from the latest accumulator bit to the required time of
+its read load at SS, is now 148 to 170 ps (it was 109 to 164 ps in g3).
+Lane 3's layout reads both sets through one cell (``remap7179``) as lanes 0
+to 2 do.
+
+======= ==== ==================== ======= ====== ========= =======
+lane    set  read load            select  bits   required  budget
+======= ==== ==================== ======= ====== ========= =======
+0       0    ``_35295_/B2``       465.4   368.0  533.7     165.7
+0       1    ``_35295_/A2``       465.4   367.6  536.5     168.9
+1       0    ``_36368_/B2``       465.5   368.2  520.5     152.3
+1       1    ``_36368_/A2``       465.5   367.1  522.8     155.7
+2       0    ``_37216_/B2``       469.5   375.1  524.4     149.3
+2       1    ``_37216_/A2``       469.5   373.4  526.5     153.1
+3       0    ``remap7179/B2``     445.4   384.7  542.8     158.1
+3       1    ``remap7179/A2``     445.4   383.5  545.0     161.4
+======= ==== ==================== ======= ====== ========= =======
+
+Runs
+~~~~
+
+``make grade-eco`` runs the stage described below for release 1.2, with
+three changes: no new cell is allowed (a gate that finds no spare stops the
+stage), each gate searches its lane's own group before the others, and the
+reach is 20 um. Slack is from the flow's extraction unless marked.
+
+=====  ==================================  ===============================  ================================
+run    change                              result                           cause and next step
+=====  ==================================  ===============================  ================================
+ge8    g6, metal-only, reach 15 um,        stopped: 1 NAND2 without a       lane 0 took two of lane 1's
+       nearest spare of any group          spare (lane 3, ``_54_``)         NAND2s and lane 3 three of lane
+                                                                            2's; own group searched first
+ge9    own group first, reach 15 um        stopped: the same gate           its bits lie 3 um past the east
+                                                                            edge of lane 3's group and the
+                                                                            nearer spares were taken;
+                                                                            reach widened
+ge10   reach 20 um                         0 cells added, 120 spares, 264   sign-off: every check passed but
+                                           nets routed; rounding paths      ``record`` (figures of ge7);
+                                           +46.5 ps or more                 the grade's hold was +3.5 ps,
+                                                                            so the grade was rebuilt (g7)
+ge11   ge10's stage on g7, ``--record``    SIGNOFF PASS, 29 checks; setup   the release bars (b6) on the
+                                           +41.5 ps, hold +7.6 ps; 0 cells  same layout
+                                           added, base layers kept
+=====  ==================================  ===============================  ================================
+
+All four runs are metal-only attempts on the planned spares, and ge10 and
+ge11 close, so no further attempt was needed. The patch keeps the form of
+release 1.2. The spares are SLVT at x2, and ge10's rounding paths had 46.5
+ps or more, so no change of layer or width of the changed nets was tried.
+
+Mapping
+~~~~~~~
+
+``build/exu_1106/eco/flow/reports/eco_mapping.txt`` of ge11 gives every gate,
+with the distance from its spare to the mean of the placed pins on the
+gate's nets when the gate was placed (gates are placed from the decision
+backwards). Lane 3's ``_54_`` took lane 2's ``NAND2x2`` 9 at 13.4 um; every
+other gate took a spare of its own lane. The distances average 6.4 to 7.0 um
+a lane, and the longest is 16.4 um.
+
+====  ========  ========  ========================================  ========
+lane  gate      function  spare                                     distance
+====  ========  ========  ========================================  ========
+0     ``_44_``  OA21      ``spare_lane0_OA21x2_ASAP7_75t_SL_1``     3.7 um
+0     ``_58_``  OA21      ``spare_lane0_OA21x2_ASAP7_75t_SL_0``     5.9 um
+0     ``_42_``  OA21      ``spare_lane0_OA21x2_ASAP7_75t_SL_5``     7.4 um
+0     ``_43_``  AO21      ``spare_lane0_AO21x2_ASAP7_75t_SL_1``     4.0 um
+0     ``_56_``  AO21      ``spare_lane0_AO21x2_ASAP7_75t_SL_0``     4.5 um
+0     ``_57_``  OA21      ``spare_lane0_OA21x2_ASAP7_75t_SL_4``     7.7 um
+0     ``_33_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_10``    2.4 um
+0     ``_37_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_11``    3.7 um
+0     ``_40_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_4``     3.8 um
+0     ``_41_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_9``     3.9 um
+0     ``_48_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_8``     3.3 um
+0     ``_50_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_2``     4.3 um
+0     ``_52_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_3``     4.1 um
+0     ``_55_``  NOR2      ``spare_lane0_NOR2x2_ASAP7_75t_SL_5``     8.2 um
+0     ``_29_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_14``   7.5 um
+0     ``_30_``  INV       ``spare_lane0_INVx2_ASAP7_75t_SL_0``      9.7 um
+0     ``_31_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_15``   4.3 um
+0     ``_32_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_16``   3.7 um
+0     ``_34_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_18``   2.8 um
+0     ``_35_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_7``    5.1 um
+0     ``_36_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_8``    8.0 um
+0     ``_38_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_9``    6.6 um
+0     ``_39_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_17``   10.1 um
+0     ``_45_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_0``    7.6 um
+0     ``_46_``  INV       ``spare_lane0_INVx2_ASAP7_75t_SL_1``      8.8 um
+0     ``_47_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_10``   7.3 um
+0     ``_49_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_1``    8.5 um
+0     ``_51_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_11``   12.2 um
+0     ``_53_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_2``    13.6 um
+0     ``_54_``  NAND2     ``spare_lane0_NAND2x2_ASAP7_75t_SL_19``   14.3 um
+1     ``_44_``  OA21      ``spare_lane1_OA21x2_ASAP7_75t_SL_1``     4.1 um
+1     ``_58_``  OA21      ``spare_lane1_OA21x2_ASAP7_75t_SL_2``     6.3 um
+1     ``_42_``  OA21      ``spare_lane1_OA21x2_ASAP7_75t_SL_0``     0.9 um
+1     ``_43_``  AO21      ``spare_lane1_AO21x2_ASAP7_75t_SL_1``     3.2 um
+1     ``_56_``  AO21      ``spare_lane1_AO21x2_ASAP7_75t_SL_2``     3.4 um
+1     ``_57_``  OA21      ``spare_lane1_OA21x2_ASAP7_75t_SL_5``     9.0 um
+1     ``_33_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_4``     2.0 um
+1     ``_37_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_11``    3.4 um
+1     ``_40_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_3``     5.5 um
+1     ``_41_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_5``     3.9 um
+1     ``_48_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_10``    2.0 um
+1     ``_50_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_9``     3.5 um
+1     ``_52_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_6``     5.0 um
+1     ``_55_``  NOR2      ``spare_lane1_NOR2x2_ASAP7_75t_SL_7``     6.9 um
+1     ``_29_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_14``   6.9 um
+1     ``_30_``  INV       ``spare_lane1_INVx2_ASAP7_75t_SL_0``      7.5 um
+1     ``_31_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_16``   4.3 um
+1     ``_32_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_17``   5.0 um
+1     ``_34_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_19``   1.7 um
+1     ``_35_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_15``   5.4 um
+1     ``_36_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_7``    7.4 um
+1     ``_38_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_8``    6.9 um
+1     ``_39_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_0``    12.3 um
+1     ``_45_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_9``    8.9 um
+1     ``_46_``  INV       ``spare_lane1_INVx2_ASAP7_75t_SL_1``      8.8 um
+1     ``_47_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_10``   6.5 um
+1     ``_49_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_18``   8.5 um
+1     ``_51_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_1``    12.3 um
+1     ``_53_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_11``   15.3 um
+1     ``_54_``  NAND2     ``spare_lane1_NAND2x2_ASAP7_75t_SL_2``    14.4 um
+2     ``_44_``  OA21      ``spare_lane2_OA21x2_ASAP7_75t_SL_5``     4.0 um
+2     ``_58_``  OA21      ``spare_lane2_OA21x2_ASAP7_75t_SL_0``     6.4 um
+2     ``_42_``  OA21      ``spare_lane2_OA21x2_ASAP7_75t_SL_1``     4.8 um
+2     ``_43_``  AO21      ``spare_lane2_AO21x2_ASAP7_75t_SL_0``     2.2 um
+2     ``_56_``  AO21      ``spare_lane2_AO21x2_ASAP7_75t_SL_1``     4.3 um
+2     ``_57_``  OA21      ``spare_lane2_OA21x2_ASAP7_75t_SL_2``     7.7 um
+2     ``_33_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_5``     1.6 um
+2     ``_37_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_11``    2.1 um
+2     ``_40_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_10``    3.4 um
+2     ``_41_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_4``     3.6 um
+2     ``_48_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_7``     1.9 um
+2     ``_50_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_6``     4.0 um
+2     ``_52_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_3``     6.1 um
+2     ``_55_``  NOR2      ``spare_lane2_NOR2x2_ASAP7_75t_SL_9``     8.2 um
+2     ``_29_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_18``   5.9 um
+2     ``_30_``  INV       ``spare_lane2_INVx2_ASAP7_75t_SL_0``      6.7 um
+2     ``_31_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_19``   4.0 um
+2     ``_32_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_20``   7.1 um
+2     ``_34_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_17``   2.8 um
+2     ``_35_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_13``   6.3 um
+2     ``_36_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_12``   7.0 um
+2     ``_38_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_5``    8.1 um
+2     ``_39_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_4``    10.4 um
+2     ``_45_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_11``   8.3 um
+2     ``_46_``  INV       ``spare_lane2_INVx2_ASAP7_75t_SL_1``      13.2 um
+2     ``_47_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_10``   8.0 um
+2     ``_49_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_3``    9.4 um
+2     ``_51_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_6``    8.8 um
+2     ``_53_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_16``   12.1 um
+2     ``_54_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_15``   12.3 um
+3     ``_44_``  OA21      ``spare_lane3_OA21x2_ASAP7_75t_SL_5``     5.9 um
+3     ``_58_``  OA21      ``spare_lane3_OA21x2_ASAP7_75t_SL_4``     7.5 um
+3     ``_42_``  OA21      ``spare_lane3_OA21x2_ASAP7_75t_SL_0``     1.5 um
+3     ``_43_``  AO21      ``spare_lane3_AO21x2_ASAP7_75t_SL_1``     3.3 um
+3     ``_56_``  AO21      ``spare_lane3_AO21x2_ASAP7_75t_SL_0``     3.5 um
+3     ``_57_``  OA21      ``spare_lane3_OA21x2_ASAP7_75t_SL_1``     3.8 um
+3     ``_33_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_11``    2.2 um
+3     ``_37_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_4``     4.1 um
+3     ``_40_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_10``    5.5 um
+3     ``_41_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_3``     3.8 um
+3     ``_48_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_5``     2.1 um
+3     ``_50_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_6``     3.8 um
+3     ``_52_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_9``     5.9 um
+3     ``_55_``  NOR2      ``spare_lane3_NOR2x2_ASAP7_75t_SL_2``     7.6 um
+3     ``_29_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_20``   10.9 um
+3     ``_30_``  INV       ``spare_lane3_INVx2_ASAP7_75t_SL_0``      3.0 um
+3     ``_31_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_13``   6.6 um
+3     ``_32_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_19``   4.4 um
+3     ``_34_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_16``   1.5 um
+3     ``_35_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_6``    6.8 um
+3     ``_36_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_12``   11.5 um
+3     ``_38_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_5``    8.9 um
+3     ``_39_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_18``   12.9 um
+3     ``_45_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_4``    10.9 um
+3     ``_46_``  INV       ``spare_lane3_INVx2_ASAP7_75t_SL_2``      9.6 um
+3     ``_47_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_17``   8.6 um
+3     ``_49_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_11``   8.5 um
+3     ``_51_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_3``    16.1 um
+3     ``_53_``  NAND2     ``spare_lane3_NAND2x2_ASAP7_75t_SL_10``   16.4 um
+3     ``_54_``  NAND2     ``spare_lane2_NAND2x2_ASAP7_75t_SL_9``    13.4 um
+====  ========  ========  ========================================  ========
+
+The groups keep free spare gates as follows (of 49 gates in each lane group
+and 9 in each of the others): lane0 19, lane1 19, lane2 18, lane3 20,
+mac_operands 9, sb_operands 9 and regport 9. 120 of the 223 spare gates are
+used and 103 stay tied. No spare flop was used, so no scan chain changed.
+
+Frozen layers and masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``frozen`` check (ge11) keeps the ports, pins, pin order,
+outline and clock tree, and ``base_layers``: every cell in its place with
+its master, fill and taps too, so the revision is metal-only. The layers
+that keep their wires and vias are V6, M7, V7, M8, V8 and M9. A run of the
+check alone with every layer listed (``--only frozen``, on the layout of
+ge11) counts the changes on the others, a net each:
+
+======  =======  ==========================================
+layer   changes  first lines
+======  =======  ==========================================
+M1      241      ``_00410_ (VIA12 new at 7.803 66.303)``
+V1      241      the same
+M2      264      ``_00410_ (VIA12 new at 7.803 66.303)``
+V2      262      ``_00410_ (VIA23 new at 8.001 66.303)``
+M3      262      the same
+V3      215      ``_00410_ (VIA34 new at 8.001 66.588)``
+M4      215      the same
+V4      102      ``_00410_ (VIA45 new at 20.604 59.868)``
+M5      102      the same
+V5      16       ``_00465_ (VIA56 gone from 22.284 60.368)``
+M6      16       the same
+V6      0
+M7      0
+V7      0
+M8      0
+V8      0
+M9      0
+======  =======  ==========================================
+
+The check counts a via under its lower layer too, so every new or removed
+V1 cut shows as a change on M1. No M1 wire changed. ``make grade-eco-masks``
+(``scripts/mask_diff.py``) flattens both GDS files and compares each drawing
+layer. It finds M1 (layer 19) unchanged, since each V1 cut's M1 enclosure
+lies on the cell's pin, and the tie connections that the used spares left
+need no M1 either. The masks that differ are V1 to V5 and M2 to M6:
+
+::
+
+     layer    before     after   differ   area um2
+        20    194361    194660      968     6.4585
+        21   1337557   1337677      674     0.2184
+        25    221472    221830     1296     0.4199
+        30    127741    128127      966    18.1198
+        35     93977     94400      775     0.3348
+        40     66400     66716      500    27.3452
+        45     64125     64325      266     0.1532
+        50     33085     33189      149     9.2119
+        55     25993     26001       32     0.0246
+        60     17969     17973       16     3.5441
+    mask_diff: 10 of 33 masks differ: 20 21 25 30 35 40 45 50 55 60
+
+So the revision changes 10 masks. Every layer below M1 (the cells) and
+every layer from V6 up is as it was. M6 and V5 change on 16 nets: 7 of the
+patch's own nets, the decisions among them, and 9 accumulator output nets
+that were routed again, 6 of which lost M6 wiring that they had. The comparison fails on a GDS that cannot be read (a copy
+cut short after 2 MB).
+
+The stage listed 264 nets that gained or lost a pin: the 32 accumulator
+outputs of each lane, each set's half bit, the decision and the patch's
+inner nets, and the tie nets of the used spares. The sign-off counts 264
+nets rerouted, every one of them.
+
+Rounding paths
+~~~~~~~~~~~~~~
+
+``make grade-eco-report`` on the flow's extraction, worst setup at SS and
+hold at FF of each set's read path (lanes 0 to 3 each read both sets through
+one cell, so both sets give the same path):
+
+====  ==============  ==============  ============  ============
+lane  setup, g7       setup, ge11     hold, g7      hold, ge11
+====  ==============  ==============  ============  ============
+0     +75.8 ps        +59.6 ps        +48.6 ps      +63.7 ps
+1     +67.4 ps        +47.1 ps        +45.6 ps      +58.6 ps
+2     +67.4 ps        +56.3 ps        +82.4 ps      +97.2 ps
+3     +111.3 ps       +55.4 ps        +80.5 ps      +96.1 ps
+====  ==============  ==============  ============  ============
+
+The change costs the rounding paths 11 to 56 ps, against 42 to 93 ps in release 1.2's
+revision, and the rounding paths keep 47 ps or more. The block's worst path
+at SS is elsewhere, as in the grade (+41.5 ps at sign-off on both).
+
+Wiring
+~~~~~~
+
+``make grade-eco-wiring`` routes both layouts globally afresh:
+
+======  ================  ====
+layout  overflow entries  peak
+======  ================  ====
+g7      840               110
+ge11    758               82
+======  ================  ====
+
+The fresh route of the changed layout came out with less overflow than that
+of the grade. Neither is the routing that the layouts carry, and the
+changed nets are 264 of 39,169, so the difference shows how far a fresh
+global route of the same block varies rather than a gain. Free tracks on M4
+and M5 within 5 um of the used spares (least / median), before and after:
+
+======  =====  ==========  ==========  ===========  ===========
+group   count  M4 before   M4 after    M5 before    M5 after
+======  =====  ==========  ==========  ===========  ===========
+lane0   30     39 / 54     27 / 39.5   112 / 137.5  103 / 123.5
+lane1   30     25 / 43.5   18 / 33     95 / 119.5   87 / 108
+lane2   31     45 / 72     31 / 47     137 / 156    113 / 139
+lane3   29     42 / 62     32 / 41     111 / 138    104 / 128
+======  =====  ==========  ==========  ===========  ===========
+
+Held wiring
+~~~~~~~~~~~
+
+``flow/eco_route.tcl`` holds every other net as special wiring while it
+routes the changed nets. ``make grade-eco-route-probe`` tests the reason on
+a scratch copy: it routes the changed nets of ge11 once with the router's
+own incremental routing alone (``global_route -start_incremental`` and
+``-end_incremental``, then ``detailed_route``) and compares every other net
+shape by shape with its input.
+
+::
+
+    read build/exu_1106/eco/flow/7_patch.odb, nets of build/exu_1106/eco/flow/changed_nets.txt
+    264 changed nets, 38905 other nets with 1090546 shapes, 7 dont_touch nets (2.511 s)
+    global route: 264 nets, 0 wires dropped (3.094 s)
+    detailed route done (5.18 s)
+    nets routed: 264 of 264 changed nets, 0 with two or more pins unrouted
+    router violations: 0 at the last check, 0 in build/exu_1106/eco/route_probe/reports/route_probe_drc.rpt, 0 of them on changed nets
+    cells added by the router: 0
+    other nets changed: 1 of 38905 (6.283 s)
+      kinds: wire changed 1
+      nets by layer: V1 1, M2 1, V2 1, M3 1
+    first 1 changed other nets (name, kind, layers, shapes lost, shapes gained):
+      net4654: wire changed on V1, M2, V2, M3, 4 lost, 4 gained
+    run time: 6.284 s
+
+The router moved the pin access of one other net (``net4654``) by a track
+to make way, so the hold stays. On release 1.2's revision the same probe
+moved 4 other nets (V1 to M4), and on ge10 2. The comparison was seen to
+fail on an input with one other net's wire removed (1 net changed without
+routing, 5 with it).
+
+DRC windows
+~~~~~~~~~~~
+
+The changed wiring of ge11 lies in 21 of the die's 153 DRC windows
+(``make grade-eco-windows``, column,row)::
+
+    15,4 1,5 2,5 13,5 14,5 15,5 16,5 0,6 1,6 2,6 3,6 4,6 13,6 14,6 15,6 16,6 0,7 1,7 2,7 3,7 14,7
+
+The default draw of ge11 and the ``--seed`` draws 1 to 25, each run as
+``signoff run signoff/exu_1106_eco.toml --only drc --seed N -j 4 --out
+build/signoff-ge-drc-sN`` (26 draws, see the DRC coverage record),
+reached 21 of them and 140 of the 153 windows, with 0 violations and
+no marker outside the stock classes. Every window of changed wiring was
+drawn, seed 25 drawing the last (0,6), so the draws stopped there. The
+draws of seeds 26 to 28, which were running then, were stopped and are not
+counted.
+
+Workload trace
+~~~~~~~~~~~~~~
+
+``make grade-eco-trace`` (run t2, on the netlist of ge11) simulates the
+sustained workload on the grade's ECO netlist, on the 983.04 MHz ECO
+revision's netlist and on that revision's RTL, as described for release
+1.2. Each run ends in BENCH PASS after 4,592 cycles, and the grade's ECO
+netlist equals the 983.04 MHz ECO revision's edge for edge:
+
+::
+
+    compare_trace: comparing 2731 with 2731 lines from the first edge, every port but scan_out
+    compare_trace: PASS
+    compare_trace: comparing 2728 with 2728 lines from edge 90, every port but scan_out
+    compare_trace: PASS
+    grade-eco-trace: PASS
+
+``make signoff`` now runs this comparison after the grade ECO's own checks
+and counts its failure. Given a copy of the three runs with one line of the
+grade's trace changed (``st_data`` at edge 1248), the comparison fails on
+both references.
+
+All-layer revision of release 1.2
+---------------------------------
 
 Count before the first run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make grade-eco-count`` reads the grade's routed layout (g3) with its
 extracted parasitics and counts the patch, synthesized onto the spare
@@ -80,7 +491,7 @@ finds each set's read load by its fan-out: the gate on the register's output
 whose fan-out reaches the write-back stage and no accumulator.
 
 The stage
----------
+~~~~~~~~~
 
 ``make grade-eco-layout`` builds ``build/exu_1106/eco/flow/`` from the
 grade's routed database and its extraction, in four steps.
@@ -115,7 +526,7 @@ grade's routed database and its extraction, in four steps.
    extraction, and the base's rule streams the GDS.
 
 Runs
-----
+~~~~
 
 Slack is at SS for setup and at FF for hold. The estimates before routing
 take the grade's extraction for every net but the changed ones, which are
@@ -165,7 +576,7 @@ with its wire. A spare within 6 um of a gate's place costs little more than
 the new cell that would stand there, so ge6 keeps only those.
 
 Mapping
--------
+~~~~~~~
 
 ``build/exu_1106/eco/flow/reports/eco_mapping.txt`` gives every gate of
 every lane. These are the 22 gates of ge6 that took a spare, with the
@@ -210,7 +621,7 @@ crossed a new cell. The sign-off counts 294 nets rerouted; the rest came
 out with the wiring that they had.
 
 Rounding paths
---------------
+~~~~~~~~~~~~~~
 
 ``make grade-eco-report`` times each set's read path on extracted
 parasitics, through the output of its read load (lanes 0 to 2 read both
@@ -234,7 +645,7 @@ because both of its last levels are spares (two OA21x2 in RVT), and lane 3
 has the least budget.
 
 Wiring
-------
+~~~~~~
 
 ``make grade-eco-wiring`` routes the grade and its ECO revision globally
 afresh, with all their signal and clock nets and the flow's settings, and
@@ -278,7 +689,7 @@ pair, whose spares the change did not need. The peak tiles lie over the
 macro pairs as before.
 
 Scan join
----------
+~~~~~~~~~
 
 No spare flop was used, so no chain changed in ge6, and the stage rewrote
 the chain report unchanged. ``make grade-scan-join`` shows the join once,
@@ -303,7 +714,7 @@ hold slack of the two new links, estimated from placement, was 12.1 and
 12.8 ps; a change that uses a spare flop must route and time them.
 
 Shift constraints of the grade
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade read the base's ``constraints/exu_shift.sdc``, which bounds the
 clock domain crossings and the resets to 1017.25 ps, the base's functional
@@ -321,7 +732,7 @@ crossing from ``u_regport.cfg_addr_q[2]`` to ``u_regport.macops_q[30]``,
 has +337.2 ps against +450.2 ps under the old bound.
 
 Workload trace
---------------
+~~~~~~~~~~~~~~
 
 ``make grade-eco-trace`` (run t1, on the ge6 layout) simulates the
 sustained workload on the grade's ECO netlist and on the 983.04 MHz ECO
@@ -352,7 +763,7 @@ RTL's. The workload meets no rounding tie: the base RTL's trace equals the
 ECO revision's.
 
 DRC windows
------------
+~~~~~~~~~~~
 
 The changed wiring lies in 29 of the die's 153 DRC windows
 (``make grade-eco-windows``). The default draw of ge7 and 27 further
