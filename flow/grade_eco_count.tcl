@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 set start_db [setting_from_env FLOW_ECO_START build/exu_1106/flow/final.odb]
 set start_spef [setting_from_env FLOW_ECO_SPEF build/exu_1106/flow/final.spef]
 set patch_file [setting_from_env FLOW_ECO_PATCH build/exu_1106/eco/patch/exu_round_eco.v]
-set reach [setting_from_env FLOW_SPARE_REACH 20.0]
+set spare_reach [setting_from_env FLOW_SPARE_REACH 20.0]
 set table_file [setting_from_env FLOW_COUNT_TABLE $report_dir/grade_eco_count.txt]
+set mapping_file [setting_from_env FLOW_COUNT_MAPPING $report_dir/eco_mapping.txt]
 
 # Open the routed grade with its extracted parasitics
 read_libraries
@@ -19,14 +20,10 @@ foreach corner [dict keys $corners] {
 }
 set block [ord::get_db_block]
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/eco_assign.tcl
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc function_of {master} {
-  regsub {_ASAP7_75t_\w+$} $master {}
+proc centre_um {inst} {
+  lmap value [centre $inst] {dbu_to_um $value}
 }
 
 # Count the patch's gates by function
@@ -43,7 +40,7 @@ set spares {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^spare_(?!tie_)(.+?)_([A-Z]\w+?_ASAP7_75t_\w+)_\d+$} $name -> group master]} {
-    lappend spares [list $inst $group [function_of $master] {*}[centre $inst]]
+    lappend spares [list $inst $group [function_of $master] {*}[centre_um $inst]]
   }
 }
 if {[llength $spares] == 0} {
@@ -90,7 +87,7 @@ row $handle [format "%-8s %-10s %s %7s" lane kind [join [lmap function $function
 set short {}
 dict for {lane entry} $lanes {
   lassign $entry loads registers
-  set places [lmap inst [concat [lmap load $loads {$load getInst}] $registers] {centre $inst}]
+  set places [lmap inst [concat [lmap load $loads {$load getInst}] $registers] {centre_um $inst}]
   set near {}
   set own {}
   set own_joins 0
@@ -102,7 +99,7 @@ dict for {lane entry} $lanes {
     }
     foreach place $places {
       lassign $place place_x place_y
-      if {abs($x - $place_x) + abs($y - $place_y) <= $reach} {
+      if {abs($x - $place_x) + abs($y - $place_y) <= $spare_reach} {
         dict incr near $function
         incr near_joins [joins_of [[$inst getMaster] getName]]
         if {$group eq "lane$lane"} {
@@ -141,9 +138,9 @@ set counts [lmap function $functions {expr {[dict exists $needed $function] ? 4 
 row $handle [format "%-8s %-10s %s %7d" all needed [join [lmap count $counts {format %9d $count}] ""] \
   [expr {4 * $needed_joins}]]
 if {[llength $short]} {
-  row $handle "cover: the free spares of the lanes' own groups within $reach um do not cover the patch: [join $short {, }]"
+  row $handle "cover: the free spares of the lanes' own groups within $spare_reach um do not cover the patch: [join $short {, }]"
 } else {
-  row $handle "cover: each lane's own group holds free spares within $reach um for every gate of the patch by function, and $needed_joins joins or more"
+  row $handle "cover: each lane's own group holds free spares within $spare_reach um for every gate of the patch by function, and $needed_joins joins or more"
 }
 
 # Bound the metal-only change by joins
@@ -193,8 +190,25 @@ dict for {lane entry} $lanes {
       [expr {$required - $bit_arrival}] $slack]
   }
 }
+
+# Run the stage's assignment on the layout in memory, and write no layout
+# The own-group cover above is only reported. A lane may take a spare of
+# another group, as the stage does, so the assignment alone decides.
+assign_patch $patch_file
+write_mapping $mapping_file
+if {[llength $mapping] != 4 * [llength $patch_cells]} {
+  fail "the assignment mapped [llength $mapping] gates, not [expr {4 * [llength $patch_cells]}]"
+}
+set stops [lsearch -all -inline -index 3 -exact $mapping new]
+foreach stop $stops {
+  lassign $stop lane name function
+  row $handle "stop: lane $lane gate $name ($function) has no free spare within $spare_reach um"
+}
+set spare_gates [expr {[llength $mapping] - [llength $stops]}]
+row $handle "assign: $spare_gates of [llength $mapping] gates take a free spare within $spare_reach um, mapping in $mapping_file"
 close $handle
 puts "count: table in $table_file"
-if {[llength $short]} {
-  fail "the free spares within $reach um do not cover the patch"
+if {[llength $stops] > 0} {
+  fail "metal-only: no free spare within $spare_reach um for [llength $stops] of [llength $mapping] gates"
 }
+puts "count: pass, every gate of the patch takes a free spare within $spare_reach um"

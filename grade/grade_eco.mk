@@ -29,25 +29,44 @@ $(GRADE_ECO_PATCH): $(GRADE_ECO_BUILD)/patch/inputs.sha256
 
 grade-eco-patch: $(GRADE_ECO_PATCH)
 
+# A gate takes a free spare within this reach (um) of the pins on its nets.
+# The reach lets the gates at a lane's outer bits find its group.
+GRADE_SPARE_REACH ?= 20.0
+
+# Run the ECO stage's spare assignment in memory on the layout $(1) with the
+# parasitics $(2), the settings $(3) and the constraints $(4), for the patch
+# $(5) within the reach $(6), and write the log, the count table and the
+# mapping into the folder $(7)
+# Only the pass line passes, so that a crash or a cut log fails.
+define count_spares
+	@mkdir -p $(7)/logs
+	@rm -f $(7)/logs/count.log
+	@FLOW_SDC="$(4)" FLOW_SETTINGS=$(3) FLOW_RESULTS=$(7) FLOW_ECO_START=$(1) FLOW_ECO_SPEF=$(2) \
+		FLOW_ECO_PATCH=$(5) FLOW_SPARE_REACH=$(6) \
+		$(PNR) $(PNR_FLAGS) -log $(7)/logs/count.log flow/grade_eco_count.tcl > /dev/null; \
+		status=$$?; sed -n 's/^count: //p' $(7)/logs/count.log; grep -E '^FAIL|ERROR' $(7)/logs/count.log; \
+		test $$status -eq 0 && grep -q '^count: pass' $(7)/logs/count.log
+endef
+
 # Count the patch's gates against the spares, and each lane's time budget
-grade-eco-count: $(GRADE_ECO_PATCH) $(GRADE_FINAL)
-	@mkdir -p $(GRADE_ECO_BUILD)/logs
-	@$(GRADE_ECO_SETTINGS) FLOW_RESULTS=$(GRADE_ECO_BUILD) FLOW_ECO_START=$(GRADE_FINAL) \
-		FLOW_ECO_SPEF=$(GRADE_BUILD)/flow/final.spef FLOW_ECO_PATCH=$(GRADE_ECO_PATCH) FLOW_SPARE_REACH=$(GRADE_SPARE_REACH) \
-		$(PNR) $(PNR_FLAGS) -log $(GRADE_ECO_BUILD)/logs/count.log flow/grade_eco_count.tcl > /dev/null \
-		|| { grep -E '^FAIL|ERROR' $(GRADE_ECO_BUILD)/logs/count.log; exit 1; }
-	@sed -n 's/^count: //p' $(GRADE_ECO_BUILD)/logs/count.log
+GRADE_ECO_COUNT_START ?= $(GRADE_FINAL)
+GRADE_ECO_COUNT_SPEF ?= $(GRADE_BUILD)/flow/final.spef
+GRADE_ECO_COUNT_SETTINGS ?= $(GRADE_SETTINGS)
+GRADE_ECO_COUNT_SDC ?= $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)
+GRADE_ECO_COUNT_PATCH ?= $(GRADE_ECO_PATCH)
+GRADE_ECO_COUNT_OUT ?= $(GRADE_ECO_BUILD)
+
+grade-eco-count: $(GRADE_ECO_COUNT_PATCH) $(GRADE_ECO_COUNT_START)
+	$(call count_spares,$(GRADE_ECO_COUNT_START),$(GRADE_ECO_COUNT_SPEF),$(GRADE_ECO_COUNT_SETTINGS),$(GRADE_ECO_COUNT_SDC),$(GRADE_ECO_COUNT_PATCH),$(GRADE_SPARE_REACH),$(GRADE_ECO_COUNT_OUT))
 
 .PHONY: grade-eco-patch grade-eco-count
 
 # Wire the patch into the routed grade: spares only, unless GRADE_ECO_NEW_CELLS = 1
-# The reach lets the gates at a lane's outer bits find its group.
 GRADE_ECO_FLOW = $(GRADE_ECO_BUILD)/flow
 GRADE_ECO_NEW_CELLS ?= 0
-GRADE_SPARE_REACH ?= 20.0
 
 $(GRADE_ECO_FLOW)/stamps/patch.sha256: $(GRADE_FINAL) $(GRADE_ECO_PATCH) FORCE
-	$(call digest,flow/grade_eco.tcl flow/eco_common.tcl $(FLOW_COMMON) $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) \
+	$(call digest,flow/grade_eco.tcl flow/eco_assign.tcl flow/eco_common.tcl $(FLOW_COMMON) $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) \
 		$(GRADE_SETTINGS) $(GRADE_FINAL) $(GRADE_BUILD)/flow/final.spef $(GRADE_ECO_PATCH),$(FLOW_WORDS) $(GRADE_ECO_NEW_CELLS) $(GRADE_SPARE_REACH))
 
 $(GRADE_ECO_FLOW)/7_patch.def: $(GRADE_ECO_FLOW)/stamps/patch.sha256
