@@ -340,14 +340,49 @@ proc report_clock_arrivals {file} {
 # Connect the scan enable of each flop and clock gate on a tile net to the
 # nearest tile buffer, because the tree builder and the repairs move them
 # after the tree of the scan enable was built
+# Count the inverters between the scan enable port and a net, or give -1
+# where the path leaves the buffers and inverters or reaches another port
+proc scan_enable_inversions {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return -1
+    }
+    if {[is_port $driver]} {
+      return [expr {[$driver getName] eq $::scan_enable_port ? $inversions : -1}]
+    }
+    if {![is_repeater [$driver getInst]]} {
+      return -1
+    }
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[repeater_input [$driver getInst]] getNet]
+  }
+  return -1
+}
+
 proc rehome_scan_enables {} {
   set block [ord::get_db_block]
   set buffers {}
+  set skipped 0
   foreach inst [$block getInsts] {
     if {[string match scan_enable_tile_* [$inst getName]]} {
+      # Repair may rebuild the enable's tree with inverters, so that a tile
+      # buffer's net carries the enable inverted: no pin is moved onto it.
+      set net [[$inst findITerm Y] getNet]
+      set inversions [scan_enable_inversions $net]
+      if {$inversions < 0 || $inversions % 2} {
+        incr skipped
+        continue
+      }
       lassign [$inst getLocation] x y
-      lappend buffers [list $x $y [[$inst findITerm Y] getNet]]
+      lappend buffers [list $x $y $net]
     }
+  }
+  if {$skipped} {
+    puts "scan enable: $skipped tile buffer nets skipped, which carry the enable inverted or from elsewhere"
   }
   set moved 0
   foreach buffer $buffers {
