@@ -9,6 +9,7 @@ FUNC_SDC = constraints/exu_func.sdc
 SHIFT_SDC = constraints/exu_shift.sdc
 SIGNOFF_CONFIG = signoff/exu.toml
 SYNTH_NETLIST = $(BUILD)/synth/exu.v
+EQUIV_SYNTH_PASSED = $(BUILD)/equiv/synth/passed
 SLVT_LIMIT_PCT = 28
 
 .DEFAULT_GOAL := all
@@ -22,6 +23,11 @@ include flow/loops.mk
 include flow/views.mk
 include grade/grade.mk
 include grade/grade_eco.mk
+include compact/compact.mk
+
+# Targets of the floorplan check: the base's outline, or the compact derivative's
+CHECK_TARGETS = base
+export CHECK_TARGETS
 
 # Results of the flow that the checks read
 PLACED_DEF ?= $(BUILD)/flow/placed.def
@@ -29,7 +35,8 @@ PLACED_NETLIST ?= $(BUILD)/flow/placed.v
 
 # Checks that CI runs: three lanes side by side, each in order, and the steps that each step needs
 CHECK_LANES = base bench grade
-CHECK_STEPS_base = tools synth place equiv-place early floorplan-check
+CHECK_STEPS_base = tools synth place equiv-place early floorplan-check \
+	compact-place compact-equiv-place compact-early compact-floorplan-check
 CHECK_STEPS_bench = bench eco-bench loops-trace
 CHECK_STEPS_grade = grade-synth grade-place grade-equiv-place grade-early grade-floorplan-check grade-eco-patch
 CHECK_NEEDS_synth = tools
@@ -37,6 +44,10 @@ CHECK_NEEDS_place = synth
 CHECK_NEEDS_equiv-place = place
 CHECK_NEEDS_early = place
 CHECK_NEEDS_floorplan-check = place
+CHECK_NEEDS_compact-place = synth
+CHECK_NEEDS_compact-equiv-place = compact-place
+CHECK_NEEDS_compact-early = compact-place
+CHECK_NEEDS_compact-floorplan-check = compact-place
 CHECK_NEEDS_grade-place = grade-synth
 CHECK_NEEDS_grade-equiv-place = grade-place
 CHECK_NEEDS_grade-early = grade-place
@@ -47,7 +58,7 @@ BENCH_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: loops
 .PHONY: all synth cell-mix equiv equiv-synth equiv-place bench early early-synth check signoff FORCE
 
-all: synth equiv layout eco grade-synth grade-equiv grade-layout grade-eco
+all: synth equiv layout eco grade-synth grade-equiv grade-layout grade-eco compact-equiv-place compact-layout
 
 # Refresh the digest $@ of the files $(1) and the words $(2), touching it only when either changes
 define digest
@@ -57,10 +68,10 @@ define digest
 endef
 
 # Synthesis
-$(BUILD)/synth/inputs.sha256: FORCE
+$(dir $(SYNTH_NETLIST))inputs.sha256: FORCE
 	$(call digest,$(RTL) $(FUNC_SDC) $(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_LEAK_PRICE))
 
-$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
+$(SYNTH_NETLIST): $(dir $(SYNTH_NETLIST))inputs.sha256
 	$(call synthesize,$(RTL),$(FUNC_SDC),$(@D))
 	@tclsh scripts/cell_mix.tcl $@ $(SLVT_LIMIT_PCT) | tee $(@D)/cell_mix.txt
 
@@ -79,7 +90,7 @@ $(BUILD)/equiv/synth/passed: $(BUILD)/equiv/synth/inputs.sha256
 	$(call prove_against_rtl,$(SYNTH_NETLIST),$(RTL),$(@D),$(BUILD)/synth/stages)
 	@touch $@
 
-$(BUILD)/equiv/place/inputs.sha256: $(BUILD)/equiv/synth/passed $(PLACED_NETLIST) FORCE
+$(BUILD)/equiv/place/inputs.sha256: $(EQUIV_SYNTH_PASSED) $(PLACED_NETLIST) FORCE
 	$(call digest,$(SYNTH_NETLIST) $(PLACED_NETLIST) $(EQUIV_INPUTS),$(EQUIV_VERSION))
 
 $(BUILD)/equiv/place/passed: $(BUILD)/equiv/place/inputs.sha256
@@ -162,6 +173,9 @@ signoff: all
 	signoff run $(GRADE_ECO_CONFIG) -j 8 --out $(BUILD)/signoff-$(GRADE_ECO) || status=1; \
 	$(MAKE) --no-print-directory grade-eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-eco-trace || status=1; \
+	signoff run $(COMPACT_CONFIG) -j 8 --out $(BUILD)/signoff-$(COMPACT) || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-floorplan-check || status=1; \
 	test $$status -eq 0
 
 FORCE:

@@ -3,11 +3,22 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/netlist.tcl
 
-# Targets from the specification
-set target_utilization 0.50
-set target_aspect 2.0
+# Targets from the specification, for the base's outline or the compact derivative's
+switch [setting_from_env CHECK_TARGETS base] {
+  base {
+    set target_utilization 0.50
+    set target_channel 10.0
+  }
+  compact {
+    set target_utilization 0.593
+    set target_channel 9.0
+  }
+  default {
+    fail "no floorplan targets named [setting_from_env CHECK_TARGETS base]"
+  }
+}
+set target_aspect {1.9 2.1}
 set target_pairs {s0 s1 st m0 m1}
-set target_channel 10.0
 set target_north {M5 br_* op0_* op_stall st_* ld_* op1_*}
 set target_west {M4 cfg_* {core_clk cfg_clk} {core_rst_n cfg_rst_n} scan_*}
 set target_chains {core_clk core_clk core_clk core_clk core_clk core_clk core_clk cfg_clk}
@@ -55,11 +66,17 @@ foreach {line master} [regexp -all -inline -line {^\s*- \S+ (\S+)} [lindex [rege
   }
 }
 set utilization [expr {$start_area / [um2 $core]}]
-result utilization [expr {abs($utilization - $target_utilization) <= 0.03 && $core_utilization == $target_utilization}] \
-  [format "%.1f%% at the start (setting %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+set sized [expr {[llength $core_size] == 0}]
+result utilization [expr {abs($utilization - $target_utilization) <= 0.03 && (!$sized || $core_utilization == $target_utilization)}] \
+  [format "%.1f%% at the start (target %.1f%%%s)" [expr {100 * $utilization}] [expr {100 * $target_utilization}] \
+    [expr {$sized ? [format ", setting %.0f%%" [expr {100 * $core_utilization}]] : ", core set by size"}]]
 set aspect [expr {double([box_width $core]) / [box_height $core]}]
-result aspect [expr {abs($aspect - $target_aspect) <= 0.2}] \
-  [format "core %.2f x %.2f um, %.2f to 1" [dbu_to_um [box_width $core]] [dbu_to_um [box_height $core]] $aspect]
+set die_aspect [expr {double([box_width $die]) / [box_height $die]}]
+lassign $target_aspect aspect_min aspect_max
+result aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max && $die_aspect >= $aspect_min && $die_aspect <= $aspect_max}] \
+  [format "core %.2f x %.2f um, %.2f to 1, die %.2f x %.2f um, %.2f to 1 (%.1f to %.1f)" \
+    [dbu_to_um [box_width $core]] [dbu_to_um [box_height $core]] $aspect \
+    [dbu_to_um [box_width $die]] [dbu_to_um [box_height $die]] $die_aspect $aspect_min $aspect_max]
 
 # Macros: five pairs on the south edge, pins facing across a channel
 set macros [dict create]

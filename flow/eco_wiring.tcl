@@ -56,10 +56,7 @@ if {$windows_file eq ""} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[regexp "^spare_(.+)_${master}_\\d+\$" $name -> group]} {
-      if {![spare_used $inst]} {
-        continue
-      }
-      set kind used
+      set kind [expr {[spare_used $inst] ? "used" : "free"}]
     } elseif {[regexp {^eco_round_(\d+)_} $name -> lane]} {
       set group new_lane$lane
       set kind new
@@ -71,6 +68,16 @@ if {$windows_file eq ""} {
       [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
   set source "the layout"
+
+  # Keep the used spares and new cells, or else the lane groups' free spares
+  # on a layout that no change has used yet
+  set changed [lsearch -all -inline -not -index 2 $windows free]
+  if {[llength $changed]} {
+    set windows $changed
+  } else {
+    set windows [lsearch -all -inline -glob -index 1 $windows lane*]
+    set source "the lane groups' free spares"
+  }
 } else {
   set handle [open $windows_file]
   set number 0

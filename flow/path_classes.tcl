@@ -73,6 +73,9 @@ lappend details [report_class adder-sb $sb_operands $sb_operands]
 lappend details [report_class adder-mac $sb_operands $mac_operands]
 lappend details [report_class accumulate $accumulators $accumulators]
 lappend details [report_class macro-operand $macros $operands]
+foreach port {s0 s1 st m0 m1} {
+  lappend details [report_class read-$port [get_cells u_regfile.u_ram_${port}_*.u_macro] $registers]
+}
 lappend details [report_class writeback $writeback $operands]
 lappend details [report_class port-in $core_inputs $registers]
 lappend details [report_class port-out $registers $core_outputs]

@@ -1,6 +1,6 @@
 # Hand-off views of exu
 
-VIEWS_REVISIONS ?= base eco exu_1106 exu_1106_eco
+VIEWS_REVISIONS ?= base eco exu_1106 exu_1106_eco exu_compact
 VIEWS_OUT = $(BUILD)/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
@@ -18,6 +18,7 @@ VIEWS_DB_base = $(BUILD)/flow
 VIEWS_DB_eco = $(BUILD)/eco/flow
 VIEWS_DB_exu_1106 = $(BUILD)/exu_1106/flow
 VIEWS_DB_exu_1106_eco = $(BUILD)/exu_1106/eco/flow
+VIEWS_DB_exu_compact = $(BUILD)/exu_compact/flow
 VIEWS_FUNC_SDC_exu_1106 = constraints/exu_1106_func.sdc
 VIEWS_FUNC_SDC_exu_1106_eco = constraints/exu_1106_func.sdc
 VIEWS_SHIFT_SDC_exu_1106 = constraints/exu_1106_shift.sdc
@@ -26,6 +27,7 @@ VIEWS_SIGNOFF_base ?= $(BUILD)/signoff-full/report.json
 VIEWS_SIGNOFF_eco ?= $(BUILD)/signoff-eco/report.json
 VIEWS_SIGNOFF_exu_1106 ?= $(BUILD)/signoff-exu_1106/report.json
 VIEWS_SIGNOFF_exu_1106_eco ?= $(BUILD)/signoff-exu_1106_eco/report.json
+VIEWS_SIGNOFF_exu_compact ?= $(BUILD)/signoff-exu_compact/report.json
 
 # The source constraints of the mode $(2) in the revision $(1)
 views_sdc = $(if $(filter func,$(2)),$(or $(VIEWS_FUNC_SDC_$(1)),$(FUNC_SDC)),$(or $(VIEWS_SHIFT_SDC_$(1)),$(SHIFT_SDC)))
