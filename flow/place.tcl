@@ -10,7 +10,7 @@ check_constraints_cover
 # Gate inputs are tied low and the gates kept; spare flops take the clock
 # and stay free, because the tree builder stops on a kept sink.
 proc place_spare_groups {groups} {
-  global spare_tie_cell spare_pitch spare_tie_fanout
+  global spare_tie_cell spare_pitch spare_tie_fanout spare_interleave
   set block [ord::get_db_block]
   set tie_master [[ord::get_db] findMaster $spare_tie_cell]
   set clock_net [[$block findBTerm core_clk] getNet]
@@ -66,6 +66,23 @@ proc place_spare_groups {groups} {
         }
         lappend spares $spare
       }
+    }
+
+    # Spread each function evenly over the grid, where asked, so that every
+    # part of the group holds each function
+    if {[info exists spare_interleave] && $spare_interleave} {
+      set counts {}
+      foreach spare $spares {
+        dict incr counts [[$spare getMaster] getName]
+      }
+      set seen {}
+      set keyed {}
+      foreach spare $spares {
+        set master [[$spare getMaster] getName]
+        dict incr seen $master
+        lappend keyed [list [expr {([dict get $seen $master] - 0.5) / [dict get $counts $master]}] $spare]
+      }
+      set spares [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
     }
 
     # Lay them out on a square grid around the centre
