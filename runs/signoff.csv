@@ -51,6 +51,23 @@ exu_1106_eco,setup_slack_ns,0.041482
 exu_1106_eco,synth_cells,29289
 exu_1106_eco,timed_endpoints,23326
 exu_1106_eco,wire_length_um,409169
+exu_compact,bench_cycles,4592
+exu_compact,bench_macs_per_cycle,8
+exu_compact,bench_sb_ops_per_cycle,1
+exu_compact,bench_stall_rate,0
+exu_compact,cell_area_um2,5547.14
+exu_compact,core_area_um2,11460.6
+exu_compact,die_area_um2,12465.6
+exu_compact,excepted_endpoints,704
+exu_compact,exceptions,14
+exu_compact,hold_slack_ns,0.005247
+exu_compact,max_delays_ns,1.01725
+exu_compact,period_ns,1.01725
+exu_compact,power_mw,91.4626
+exu_compact,setup_slack_ns,0.048923
+exu_compact,synth_cells,29029
+exu_compact,timed_endpoints,23326
+exu_compact,wire_length_um,397678
 exu_eco,bench_cycles,4592
 exu_eco,bench_macs_per_cycle,8
 exu_eco,bench_sb_ops_per_cycle,1
