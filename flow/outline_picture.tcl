@@ -52,20 +52,7 @@ puts "picture: read $picture_def"
 # Drop the supply grid and the signal wires
 # Routed wires would cover the cells at this scale, so a routed block is
 # drawn like a placed one.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
-    foreach bterm [$net getBTerms] {
-      foreach pin [$bterm getBPins] {
-        odb::dbBPin_destroy $pin
-      }
-    }
-  } elseif {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+picture_strip $block supply 1
 
 # Sort the macros and the spares by group
 set macros {}

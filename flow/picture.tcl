@@ -9,17 +9,6 @@ read_def $picture_def
 
 # Leave the supply grid and its pins out of the picture, so that the cells,
 # macros and signal pins show
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
-    foreach bterm [$net getBTerms] {
-      foreach pin [$bterm getBPins] {
-        odb::dbBPin_destroy $pin
-      }
-    }
-  }
-}
+picture_strip [ord::get_db_block]
 save_image -width 760 $picture_file
 puts "wrote $picture_file from $picture_def"
