@@ -46,29 +46,6 @@ proc read_libraries {} {
   set_dont_use $dont_use_cells
 }
 
-# Take the supply grid and its pins off the block $block for a picture, with
-# every signal pin where $pins is all, and every signal wire where $wires is 1
-proc picture_strip {block {pins supply} {wires 0}} {
-  foreach net [$block getNets] {
-    set supply [expr {[$net getSigType] in {POWER GROUND}}]
-    if {$supply} {
-      foreach wire [$net getSWires] {
-        odb::dbSWire_destroy $wire
-      }
-    }
-    if {$supply || $pins eq "all"} {
-      foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-          odb::dbBPin_destroy $pin
-        }
-      }
-    }
-    if {!$supply && $wires && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
 proc read_physical_libraries {} {
   global tech_lef vt_tags cell_lef_pattern macro_lef
   read_lef $tech_lef

@@ -51,8 +51,22 @@ set new_cells {}
 set touched_nets {}
 set spares_used {}
 dict for {lane mux} $lane_muxes {
+  set prefix "u_mac_slot.g_lane\[$lane\].u_lane"
+
   # Map the patch's ports onto the lane's nets
-  set port_nets [patch_port_nets $block $lane $patch_ports]
+  set port_nets {}
+  foreach set {0 1} {
+    for {set bit 0} {$bit < 16} {incr bit} {
+      dict set port_nets "acc${set}_n\[$bit\]" \
+        [output_net [instance "$prefix.accumulator$set\[$bit\]\$_SDFF_PP0_"]]
+    }
+    dict set port_nets round${set}_n [odb::dbNet_create $block eco_round_${lane}_set$set]
+  }
+  foreach {port direction} $patch_ports {
+    if {![dict exists $port_nets $port]} {
+      fail "lane $lane: the patch's port $port has no net"
+    }
+  }
 
   # Feed the half bit's multiplexer each set's round-up decision in place
   # of the set's half bit

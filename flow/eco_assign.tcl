@@ -127,8 +127,22 @@ proc assign_patch {patch_file} {
   set missing {}
   set mapping {}
   for {set lane 0} {$lane < 4} {incr lane} {
+    set prefix "u_mac_slot.g_lane\[$lane\].u_lane"
+
     # Map the patch's ports onto the lane's nets
-    set port_nets [patch_port_nets $block $lane $patch_ports]
+    set port_nets {}
+    foreach set {0 1} {
+      for {set bit 0} {$bit < 16} {incr bit} {
+        dict set port_nets "acc${set}_n\[$bit\]" \
+          [output_net [instance "$prefix.accumulator$set\[$bit\]\$_SDFF_PP0_"]]
+      }
+      dict set port_nets round${set}_n [odb::dbNet_create $block eco_round_${lane}_set$set]
+    }
+    foreach {port direction} $patch_ports {
+      if {![dict exists $port_nets $port]} {
+        fail "lane $lane: the patch's port $port has no net"
+      }
+    }
 
     # Feed each set's decision to its read path in place of its half bit
     foreach set {0 1} {

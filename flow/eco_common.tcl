@@ -257,24 +257,3 @@ proc read_load {lane set bit} {
   }
   return [list [lindex $found 0] $net]
 }
-
-# The nets of the patch's ports in lane $lane of the block $block: each
-# set's accumulator bits, and a new net for each set's rounding decision.
-# Fails on a port of the patch's list $patch_ports that has no net.
-proc patch_port_nets {block lane patch_ports} {
-  set prefix "u_mac_slot.g_lane\[$lane\].u_lane"
-  set port_nets {}
-  foreach set {0 1} {
-    for {set bit 0} {$bit < 16} {incr bit} {
-      dict set port_nets "acc${set}_n\[$bit\]" \
-        [output_net [instance "$prefix.accumulator$set\[$bit\]\$_SDFF_PP0_"]]
-    }
-    dict set port_nets round${set}_n [odb::dbNet_create $block eco_round_${lane}_set$set]
-  }
-  foreach {port direction} $patch_ports {
-    if {![dict exists $port_nets $port]} {
-      fail "lane $lane: the patch's port $port has no net"
-    }
-  }
-  return $port_nets
-}

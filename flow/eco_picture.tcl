@@ -49,7 +49,18 @@ set block [ord::get_db_block]
 puts "picture: read $picture_def"
 
 # Leave the supply grid and every pin out of the picture
-picture_strip $block all
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
 
 source [file dirname [info script]]/eco_spares.tcl
 

@@ -52,7 +52,20 @@ puts "picture: read $picture_def"
 # Drop the supply grid and the signal wires
 # Routed wires would cover the cells at this scale, so a routed block is
 # drawn like a placed one.
-picture_strip $block supply 1
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Sort the macros and the spares by group
 set macros {}

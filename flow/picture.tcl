@@ -9,6 +9,17 @@ read_def $picture_def
 
 # Leave the supply grid and its pins out of the picture, so that the cells,
 # macros and signal pins show
-picture_strip [ord::get_db_block]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+}
 save_image -width 760 $picture_file
 puts "wrote $picture_file from $picture_def"
