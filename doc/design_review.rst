@@ -11,7 +11,10 @@ was found later, by the sign-off's gate-level runs from random power-up
 states. U1 to U3 come from the review of release 1.0's implementation, and
 are covered in release 1.1. W1 to W5 come from the review of release 1.1,
 and are covered in release 1.2. X1 to X5 come from the review of release
-1.2, and are covered in release 1.3. The tests are runs of the testbench, chosen
+1.2, and are covered in release 1.3. D1 to D4 come from the review of the
+compact derivative's plan, D5 was found by the derivative's first
+sign-off, and Y1 to Y3 come from the review of release 1.3; all are
+covered in release 1.4. The tests are runs of the testbench, chosen
 with ``+test=NAME``.
 
 .. list-table::
@@ -316,3 +319,89 @@ with ``+test=NAME``.
        counts the other nets whose wiring changed. It moved the pin access
        of one other net on V1 to M3, so the hold stays.
      - The probe on run ge11, and on release 1.2's revision (4 other nets)
+   * - D1
+     - The specification sizes the core at 50% starting utilization, and
+       no outline of 12,500 um2 or less keeps it: the synthesized cells and
+       macros (6,791 um2) need 13,582 um2 of core at 50%.
+     - medium
+     - The derivative states its own starting utilization, 59.3%, derived
+       in the specification ("Floorplan of the compact derivative") from
+       the die-area goal, the macro row and the rows. The README says that
+       the derivative departs from the 50% start by design; the base keeps
+       it.
+     - The derivative's floorplan check (59.3% at the start) and the base's
+       (50.0%)
+   * - D2
+     - The base's macro row (five face-to-face pairs, 10 um channels, 4 um
+       gaps) needs 157.6 um of core width, and a 2:1 core of 12,500 um2 is
+       about 153.8 um wide.
+     - high
+     - The derivative's channels are 9 um wide, which leaves 4.2 um between
+       pairs in its 153.792 um core. The channels' cells and northbound
+       tracks fit (at most 55% of the channel's area, twice the tracks that
+       the pins need). The derivative's settings file holds the width, so
+       the base's layout is unchanged.
+     - The derivative's floorplan check (9 um channels, pins facing), its
+       placement's read-path classes against the base's (pair s1 loses
+       8.1 ps, st 4.0 ps), and its sign-off
+   * - D3
+     - The floorplan check held the core's aspect to 1.8 to 2.2 and the die
+       not at all, so an outline far from 2:1 could pass a derivative's
+       checks.
+     - medium
+     - The check holds core and die to 1.9 to 2.1, and takes each outline's
+       own targets (``CHECK_TARGETS``). It runs in ``make check`` on the
+       derivative's placement and in ``make signoff``.
+     - The check on the derivative's floorplan with the same area at 2.5 to
+       1 (fails on aspect), and ``make compact-floorplan-check``
+   * - D4
+     - A die of 12,500 um2 is 14.8% below the base's 14,671 um2, not the
+       15% that the area recovery aims at.
+     - low
+     - The derivative's die is 12,466 um2, 15.0% below the base and 34 um2
+       under the specification's limit, the largest outline of whole rows
+       that the macro row and 2:1 allow within it.
+     - The derivative's sign-off (``die_area_um2``)
+   * - D5
+     - Setup repair at the clock tree rebuilt the scan enable's buffer tree
+       with inverters, so that one tile buffer's net carried scan_en
+       inverted. Moving flops' SE pins to their nearest tile net then put
+       642 registers into shift in the functional mode.
+     - high
+     - The move skips every tile net that is not reached from scan_en
+       through an even number of inverters.
+     - The derivative's sign-off (equivalence and the own scan-shift check
+       failed on run k1 and passed from k2 on), and the equivalence of its
+       tree stage against its placement
+   * - Y1
+     - The spare count passed at 15 um where the ECO stage found no spare
+       for one NAND2 of lane 3, because the count measured reach from a
+       lane's bits and loads and the stage from the mean of each gate's
+       placed pins.
+     - medium
+     - The count runs the stage's own assignment (``flow/eco_assign.tcl``)
+       in memory on the routed layout and fails, naming each gate, where the
+       stage would stop.
+     - The count on g7 at 15 um (fails on lane 3's ``_54_``, as the stage
+       does) and at 20 um (passes with the mapping of ge11 line for line),
+       the stage rebuilt from the shared code (ge11's final.def bit for
+       bit), and ``make compact-eco-count`` on the derivative
+   * - Y2
+     - The released grade layout g7 had only its sign-off's default DRC
+       draw, 36 of the die's 153 windows.
+     - medium
+     - Further sign-off DRC draws of g7, each with its own seed and output
+       folder, until every window is drawn or 40 draws have run.
+     - 40 draws of g7 (the default and seeds 1 to 39), 143 of 153 windows,
+       0 violations, no marker outside the stock classes (the DRC record);
+       the derivative likewise, 124 of 128 windows
+   * - Y3
+     - The grade's hold margin after routing (12 ps) rested on a figure,
+       hold inside a block read 4 to 6 ps worse in a parent's flat timing,
+       that no run of the project made.
+     - low
+     - The figure comes from the sign-off command's notes on closing
+       ("closing: tool traps between a stock flow and sign-off", section
+       "asap7, at 20,000 cells and more"), and the grade's record now cites
+       it. It was not measured here, since the project has no parent.
+     - The record of the grade (runs g6 and g7)

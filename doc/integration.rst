@@ -22,8 +22,9 @@ Views
 ``make views`` builds the views of every revision under
 ``build/views/REVISION/``, and ``make views-base`` or ``make views-eco`` builds
 one. The revisions are listed in ``VIEWS_REVISIONS`` (default ``base eco
-exu_1106 exu_1106_eco``, where ``exu_1106`` is the 1105.92 MHz grade and
-``exu_1106_eco`` its ECO revision), and they read the
+exu_1106 exu_1106_eco exu_compact``, where ``exu_1106`` is the 1105.92 MHz
+grade, ``exu_1106_eco`` its ECO revision and ``exu_compact`` the compact
+derivative), and they read the
 sign-off reports that ``make signoff`` leaves, so run that first. Every revision has the same file names.
 
 ==================  ==============================================================
@@ -472,3 +473,77 @@ approval of the rounding revision costs the ten masks from V1 to M6. Its
 worst setup slack at SS is +41.5 ps and its hold +7.6 ps at FF, both the
 grade's, and its rounding paths keep 47 ps or more at SS. Power and IR drop
 are the grade's to within 0.1 mW and 0.01%.
+
+Compact derivative
+------------------
+
+``exu_compact`` is the base in a smaller outline, for a parent that places
+the block many times: the same RTL, synthesized netlist, function, rounding
+(half up), constraints, clocks, modes and port budgets at 983.04 MHz, in a
+die of 158.112 x 78.84 um (12,466 um2, 15.0% below the base's 14,671 um2).
+Its ports and their order on each edge are the base's, which its sign-off
+checks against the base's routed layout, so a parent connects it as it does
+the base. Its outline, pin positions, placement, clock tree and supply
+straps are its own, so it needs its own abstract and place in your
+floorplan, and its own timing models, netlist, parasitics, constraints and
+GDS, from ``build/views/exu_compact/``. The figures below come from its
+sign-off run k6, which ended in SIGNOFF PASS (runs/compact.rst), and the
+same layout was signed off again in the clean rebuilds c5 and c6.
+
+Its ten macros stand along the south edge in the base's order (pairs s0,
+s1, st, m0, m1 from west to east), with 9 um channels in place of 10 um.
+
+=====  =====  ======  ==============================================================
+edge   layer  pins    positions
+=====  =====  ======  ==============================================================
+north  M5     366     the base's order from west to east, x = 4.188 to 153.900 um,
+                      every 8 or 9 M5 tracks (0.384 or 0.432 um, 0.410 um on
+                      average; the base has 0.432 or 0.480 um)
+west   M4     96      the base's order from south to north, y = 4.380 to
+                      74.460 um, every 0.720 or 0.768 um (0.738 um on average;
+                      the base has 0.816 or 0.864 um). The ``cfg_`` pins run
+                      from 4.38 to 58.96 um, ``cfg_clk`` stands at 59.72 um,
+                      ``core_clk`` at 60.44 um, and ``scan_out[7]`` last
+=====  =====  ======  ==============================================================
+
+What differs for a parent, against the base:
+
+- The abstract is 9.6% narrower and 9.3% lower, and every pin has moved:
+  the north pins stand closer (0.410 against 0.439 um on average), so the
+  neighbours' buses reach them over a shorter span, and the west pins end
+  at 74.46 um in place of 82.52 um.
+- The supply straps are 14 of each rail on M9, 1.6 um wide and 10.8 um
+  apart, from 2.15 um to 76.69 um above the south edge; ``VSS`` starts at
+  x = 7.16 um and ``VDD`` at x = 9.76 um.
+- The clock tree is new. ``core_clk`` arrives later at the port registers
+  than on average, by up to 30.3 ps at SS, against 12.3 ps in the base:
+  within the 50.9 ps that sign-off allows, but it is the part of the port
+  budgets that your parent's timing must take from the views, not from the
+  base's figures.
+- The block's IR drop is higher on ``VDD``, so your grid may drop less.
+
+======  ==============================  ====================  ========================
+corner  ``core_clk`` mean arrival (ps)  port register spread  ``cfg_clk`` mean arrival
+======  ==============================  ====================  ========================
+SS      247.5                           30.3 ps               74.3 ps
+TT      180.1                           21.0 ps               53.3 ps
+FF      142.5                           15.3 ps               41.7 ps
+======  ==============================  ====================  ========================
+
+=====  ====================  =================
+rail   block's drop (k6)     left to you
+=====  ====================  =================
+VDD    2.19% (15.3 mV)       0.81% (5.7 mV)
+VSS    1.81% (12.7 mV)       1.19% (8.3 mV)
+=====  ====================  =================
+
+The worst points lie at the macros ``u_regfile.u_ram_m1_odd.u_macro``
+(``VDD``) and ``u_regfile.u_ram_m0_odd.u_macro`` (``VSS``). The sustained
+workload draws 91.5 mW at TT (about 131 mA at 0.7 V), of which the macros
+draw 79.4 mW and leakage 1.3 mW. The worst setup slack is +48.9 ps at SS in
+the functional mode, and the worst hold slack +5.2 ps at FF, against
++57.1 ps and +7.6 ps in the base.
+
+The derivative carries the speed grade's spare plan for the convergent
+rounding (see "1105.92 MHz grade"), with its spares tied off and off the
+scan chains. Its own rounding revision is not built in this release.

@@ -941,3 +941,105 @@ convergent-rounding ECO (see "Spare cells of the speed grade" above), and
 its ECO revision ``exu_1106_eco`` is that change in metal
 (``signoff/exu_1106_eco.toml``).
 
+
+Compact derivative
+------------------
+
+The core is instanced sixteen times in the parent, so its area counts
+sixteen times. The derivative ``exu_compact`` is the base in a smaller
+outline: the same RTL, synthesized netlist, constraints, ports, clocks,
+modes and port budgets at 983.04 MHz, with its own floorplan, placement and
+clock tree. The specification holds its die to at most 12,500 um2 (about
+15% below the base's 14,671 um2), near 2:1. Its sign-off configuration is
+``signoff/exu_compact.toml``, and its layout settings, which hold only what
+differs from the base, are ``flow/exu_compact.tcl``.
+
+The derivative departs from the 50% starting utilization of "Area" by
+design. No outline of 12,500 um2 or less can keep it, because the
+synthesized cells and macros alone take 6,791 um2, which at 50% needs a core
+of 13,582 um2.
+
+Floorplan of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan starts from the routed base (run r16, read by
+``flow/floorplan_figures.tcl``). Its 13,585 um2 core holds 5,555 um2 of
+logic cells, 11 um2 of spares, 98 um2 of taps and 2,341 um2 of macros, so
+58.9% of the core is used and the rest is fill. Above the macro row the
+cells fill the middle of the core to 61-64%, and a band of 5.4 um under the
+north pins and the 5.4 um band above the macros to 35-49%. Below the row's
+top, the five channels hold 32 to 133 um2 of cells each in 286 um2 (10.2 um
+between the macros, halos included), the four gaps between pairs 21 to 40
+um2 in 129 to 141 um2, and the two ends 51 and 20 um2.
+
+The derivative's outline follows from three bounds:
+
+- Area: 12,500 um2 of die with the 2.16 um margin on each side leaves at
+  most 153.8 x 75.1 um of core at 2:1.
+- Width: the macro row. Five pairs of 2 x 8.36 um with a channel c each, and
+  six gaps of at least 4 um (two halos of 1 um and 2 um of cells), need 133.6
+  + 24 = 157.6 um at c = 10 um, which the core cannot give. At c = 9 um they
+  need 152.6 um.
+- Height: 138 rows of 0.54 um (74.52 um) are the most whose die, with the
+  width above, stays within 12,500 um2.
+
+The core is therefore 153.792 x 74.52 um and the die 158.112 x 78.84 um:
+12,466 um2, 15.0% below the base, 2.01 to 1 (the core alone 2.06 to 1). The
+synthesized cells and macros fill 59.3% of the core at the start, and the
+routed layout (run k6) uses 69.6%.
+
+The macro row keeps its five face-to-face pairs in the base's order, with
+9 um channels and 4.2 um between pairs. A 9 um channel has 7 x 28 = 196 um2
+between its halos. The base's fullest channel (pair s1, 133 um2: its read
+selects, the write-data buffers and the hold buffers on the macro inputs)
+would fill it to 68%; the derivative's channels hold 79 to 137 um2, at most
+55% of the 250 um2 measured between the macros. Each pair's two macros have
+284 signal pins that leave north (read and write data, addresses and
+enables, without the write masks, which take tie cells in the channel).
+The 9 um channel offers 250 M3, 187 M5 and 140 M7 tracks northward, less
+the supply straps, so twice the pins. The narrower channels move the pairs,
+and at placement the worst read path of pair s1 loses 8.1 ps of slack and
+that of pair st 4.0 ps against the base (``make compact-classes``), while
+the other three pairs gain. Every read path keeps more than 500 ps.
+
+The 366 north pins spread over 150.1 um (the die's width less 4 um at each
+corner) at a pitch of 0.410 um, 8.5 M5 tracks each (0.439 um in the base);
+the 96 west pins over 70.8 um at 0.738 um. Both edges keep the base's order.
+
+In the base's global route, the edges over the adjusted capacity lie in
+the channels of pairs s1, st and m0 and above them, where the slots'
+operand selects meet the macro wires (311 entries, peak 40 tracks over in a
+10 um tile). The derivative's route (run k6) shows the same region, denser
+(742 entries, peak 88), and every edge still has free tracks. A fresh
+global route of every net by the grade's script finds 830 entries (peak
+107) against the base's 300 (peak 39), about the figure of the speed grade
+(840, peak 110), which routed without violations; so did the derivative.
+
+Placement takes a density limit of 0.70, because the cells at placement
+fill about 64% of the room outside the macros and their halos. The power
+grid keeps the base's strap pitches. The block draws the same power as the
+base, and the drop is set by the macro row, whose straps are unchanged, so
+the drop was planned near the base's 2.02% (VDD) and 1.80% (VSS). The
+routed derivative (run k6) drops 2.19% and 1.81%: the row's east end stands
+nearer the die's edge, so fewer straps feed it.
+
+The derivative carries the speed grade's spare plan (see "Spare cells of
+the speed grade"), placed by the same queries, with each lane's decision
+gates at x2 for the wire to the load. Their threshold voltage follows the
+derivative's own budget table (``make compact-eco-count``): from the latest
+accumulator bit to the required time of the read path load, each set has
+134 to 146 ps in lane 0, 111 to 116 ps in lane 1, 102 to 110 ps in lane 2
+and 116 to 133 ps in lane 3 at 1017.25 ps. These budgets are below the
+grade's at 904.22 ps (149 to 169 ps), because the base's netlist,
+synthesized for the longer period, spends more of it after the load. In
+the grade's rounding revision the SLVT decision took 93 to 106 ps with its
+wires. Lanes 1 to 3 therefore take SLVT. Lane 0 takes LVT, which adds about
+11 ps to the decision (80.4 against 69.4 ps before wires) and still leaves
+it about 17 ps, at a tenth of SLVT's leakage.
+
+The lanes' accumulator bits stand in columns of up to 34 um along the
+core's west and east edges (lane 3 from 33.5 to 67.0 um high), where a
+group that keeps each function in one band of its grid cannot reach every
+gate of the decision within the stage's 20 um. Each function is therefore
+spread evenly over its group's grid. Every gate of the change then takes a
+spare of its own lane's group, at most 18.3 um from the mean of its pins.

@@ -173,4 +173,16 @@ c4     ``make signoff`` from a clean checkout  all four layouts bit   `Release b
                                                on all four
 v4     ``make views`` on all four              every view read back   `Hand-off views <views.rst>`_
                                                within 0.1 ps
+k1-k6  the compact derivative: outline,        k6 SIGNOFF PASS, 29    `Compact derivative <compact.rst>`_
+       scan-enable fix, spares, ``--record``   passed, recorded
+b7     the release bars on k6's layout         SIGNOFF PASS, 30       `Release bars <release.rst>`_
+                                               passed
+d3     40 DRC draws of g7 and of the           0 violations, no       `DRC coverage <drc.rst>`_
+       derivative, one seed each               marker outside the
+                                               stock classes
+c5     ``make signoff`` from a clean checkout  all five layouts bit   `Release bars <release.rst>`_
+       of all five configurations              for bit; SIGNOFF PASS
+                                               on all five
+v5     ``make views-exu_compact`` after c5     every view read back   `Hand-off views <views.rst>`_
+                                               within 0.1 ps
 =====  ======================================  =====================  ==============================================

@@ -470,3 +470,75 @@ sign-off alone. The map of the 26 draws::
         0  ..#.#.###########
            01234567890123456
     never drawn (13): 0,0 1,0 3,0 5,0 1,1 3,1 7,1 14,1 15,1 15,7 0,8 1,8 16,8
+
+
+Release 1.4
+-----------
+
+The released grade layout g7 had only the default draw of its sign-off, and
+the derivative ``exu_compact`` is new. Each was drawn further, one seed and
+one output folder a draw, until 40 draws had run:
+
+::
+
+    signoff run signoff/exu_1106.toml --only drc --seed N -j 4 --out build/signoff-g7-drc-sN
+    signoff run signoff/exu_compact.toml --only drc --seed N -j 4 --out build/signoff-compact-drc-sN
+
+with N from 1 to 39, on the layouts whose ``final.def`` begins with
+3969afe2 (g7) and 2391b81d (the derivative's k6). The default draw of each
+is that of the clean rebuild c5, which signed off the same files. The
+derivative's die of 158.112 x 78.84 um has 128 windows, 16 x 8, so its map
+is taken with ``--columns 16 --rows 8``:
+
+::
+
+    $PYTHON_EXE scripts/drc_windows.py -j 2 build/signoff-exu_1106 build/signoff-g7-drc-s*
+    $PYTHON_EXE scripts/drc_windows.py -j 4 --columns 16 --rows 8 build/signoff-exu_compact build/signoff-compact-drc-s*
+
+The script was first run on the derivative with the base's 17 x 9 grid and
+failed, as it should, on the first window whose box does not fall on that
+grid.
+
+=================  ================  =====  ==========  ==========  ====================
+layout             seeds             draws  windows     violations  stock markers a draw
+=================  ================  =====  ==========  ==========  ====================
+grade g7           default, 1 to 39  40     143 of 153  0           28,683 to 34,016
+derivative k6      default, 1 to 39  40     124 of 128  0           30,781 to 36,444
+=================  ================  =====  ==========  ==========  ====================
+
+No draw found a marker outside the stock classes. Both layouts have had 40
+draws, the number at which the draws stop when windows are left. Never
+drawn: ten windows of g7 (0,0 1,0 3,0 5,0 1,1 7,1 15,1 15,7 0,8 16,8) and
+four of the derivative (1,0 5,0 15,0 15,7): the die's corners and the macro
+row, as on the other layouts.
+
+g7 (# drawn, . never drawn, column,row from the south-west corner):
+
+::
+
+        8  .###############.
+        7  ###############.#
+        6  #################
+        5  #################
+        4  #################
+        3  #################
+        2  #################
+        1  #.#####.#######.#
+        0  ..#.#.###########
+           01234567890123456
+    never drawn (10): 0,0 1,0 3,0 5,0 1,1 7,1 15,1 15,7 0,8 16,8
+
+The derivative:
+
+::
+
+        7  ###############.
+        6  ################
+        5  ################
+        4  ################
+        3  ################
+        2  ################
+        1  ################
+        0  #.###.#########.
+           0123456789012345
+    never drawn (4): 1,0 5,0 15,0 15,7

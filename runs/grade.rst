@@ -191,10 +191,14 @@ g7    repair after routing keeps 12 ps of hold    sign-off          +41.5       
 
 g6 met every check, but detailed routing took 3 ps of the 8 ps of hold that
 repair left in hand, and the worst hold path at FF (``lastwrite_q[32]`` to
-an entry of the bank 1 load queue) kept 3.5 ps. A parent's flat timing reads
-hold inside a block 4 to 6 ps worse, so g7 keeps 12 ps. Its flow ended at
-+8.8 ps of hold and +36.7 ps of setup, with 389 more cells than g6 (hold
-buffers).
+an entry of the bank 1 load queue) kept 3.5 ps. The sign-off command's notes
+on closing ("closing: tool traps between a stock flow and sign-off", section
+"asap7, at 20,000 cells and more") report that flat timing of a top read
+hold inside a block 4 to 6 ps worse than the block alone. No run of this
+project measured that figure, since no parent exists here. g7 keeps 12 ps,
+for the up to 5 ps that detailed routing takes (3 ps in g6) and those 4 to
+6 ps. Its flow ended at +8.8 ps of hold and +36.7 ps of setup, with 389 more
+cells than g6 (hold buffers).
 
 The sign-off of g7 (``signoff run signoff/exu_1106.toml --record``) passed
 29 checks and recorded the grade's row again in ``runs/signoff.csv``:

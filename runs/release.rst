@@ -161,3 +161,40 @@ tree (g7, ge11, b5 and b6) compared the lock and passed it.
 Both release runs found nothing open. The grade's ECO revision has no
 pending list any more: its base layers are kept and no cell is added, so
 the items that stood in ``signoff/pending`` in release 1.2 are removed.
+
+
+Release 1.4
+-----------
+
+Release 1.4 adds the compact derivative ``exu_compact`` (runs/compact.rst)
+and a fifth configuration to ``make signoff``.
+
+=====  ==================================================  ==========================================
+run    command                                             result
+=====  ==================================================  ==========================================
+b7     ``signoff run signoff/exu_compact.toml -j 8         SIGNOFF PASS, 30 checks passed (``lock``
+       --release``                                         compared), antenna, rebuilt, levels and
+                                                           faults not applicable, record within 2%
+                                                           of k6
+c5     ``make signoff`` from a clean checkout of           SIGNOFF PASS on all five configurations
+       commit c4594b5, with an empty build folder          (28, 29, 29, 29 and 29 checks passed),
+                                                           own checks 4 of 4 on each layout, the
+                                                           derivative's floorplan check 10 of 10;
+                                                           71 min
+=====  ==================================================  ==========================================
+
+c5 rebuilt synthesis and all five layouts and signed off each. The
+``final.def`` files have the same SHA-256 as r16, e4, g7 and ge11
+(``1a6d2e63...``, ``bfd27c92...``, ``3969afe2...`` and ``a9347eef...``) and
+as the derivative's k6 (``2391b81d...``), so every layout of the release,
+the base and grade among them after the scan-enable fix of d23e67d, is
+rebuilt bit for bit from the committed files. The later commits change
+documents and records only: a change that shared two pieces of flow code
+(0f9509e) was taken back (1bf2bbe) because no clean rebuild on it fitted
+the session, and the tree of the release commit equals that of c4594b5 in
+every file but the documents and records.
+
+In the clean checkout the ``lock`` check found no locked copy of the limits
+beside the checkout and reported not applicable; b7 ran in the working tree
+and compared the lock and passed it. b7 found nothing open, and the
+derivative has no pending list.

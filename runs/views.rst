@@ -268,3 +268,42 @@ The grade's ECO revision:
     netlist: 213137 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 322.1 ps, hold slack 23.8 ps
     signoff: sign-off exu_1106_eco (build/signoff-exu_1106_eco/report.json, PASS), shift at SS: setup slack 340.72 ps, hold slack 21.36 ps; read-back on its parasitics -0.03 and +0.08 ps from it, within 1.0 ps
     gds: top cell exu, 168.750 x 86.940 um, 183 cells, 43 layers
+
+Release 1.4
+-----------
+
+Run v5 is ``make views-exu_compact`` in the checkout of the clean rebuild
+c5, after its ``make signoff``, so the views are made from the derivative's
+layout (final.def ``2391b81d...``, the layout of k6) and compared with c5's
+sign-off of it, ``build/signoff-exu_compact/report.json``. Every view was
+read back, and the read-back came within 0.1 ps of the sign-off's worst
+setup and hold slack at SS in both modes. Timed on the layout flow's own
+extraction (``exu.spef``), the functional setup slack reads 8.4 ps below
+the sign-off's, as the base's reads up to 13.6 ps below.
+
+::
+
+    lef: exu 158.112 x 78.84 um, 366 pins north on M5, 96 west on M4, VDD 14 shapes on M9, VSS 14 shapes on M9, metal blocked on M1 M2 M3 M4 M5 M6 M7 M8
+    liberty: core_clk to core_clk (period): SS 976.7, TT 690.2, FF 546.9 ps
+    liberty: cfg_clk to cfg_clk (period): SS 482.2, TT 347.0, FF 275.3 ps
+    liberty: core_clk to br_target[0] (Reg Clk to Q): SS 353.2, TT 251.6, FF 194.4 ps
+    liberty: core_clk to st_data[0] (Reg Clk to Q): SS 385.9, TT 274.3, FF 210.2 ps
+    liberty: core_clk to op_stall (Reg Clk to Q): SS 397.5, TT 285.5, FF 223.8 ps
+    liberty: cfg_clk to cfg_ack (Reg Clk to Q): SS 199.8, TT 141.1, FF 108.4 ps
+    liberty: core_clk to op0_data[0] (setup): SS -69.0, TT -57.4, FF -47.4 ps
+    liberty: core_clk to op0_data[0] (hold): SS 158.4, TT 120.5, FF 97.3 ps
+    liberty: core_clk to ld_data[0] (setup): SS -74.8, TT -59.4, FF -50.6 ps
+    liberty: core_clk to ld_data[0] (hold): SS 149.1, TT 114.2, FF 94.9 ps
+    liberty: cfg_clk to cfg_wdata[0] (setup): SS 53.7, TT 31.9, FF 22.9 ps
+    liberty: cfg_clk to cfg_wdata[0] (hold): SS -0.7, TT 3.9, FF 8.3 ps
+    liberty: exu_SS.lib, exu_TT.lib and exu_FF.lib read, clock-to-output, period and pulse width fall from SS to TT to FF
+    netlist: 140444 instances, every loaded net annotated from exu.spef, exu_func.sdc at SS: setup slack 40.5 ps, hold slack 16.0 ps
+    signoff: exu_func.sdc at SS with inputs one by one, on exu.spef: setup slack 40.5 ps, hold slack 16.0 ps; on the parasitics of sign-off exu_compact: setup slack 48.84 ps, hold slack 16.13 ps
+    signoff: sign-off exu_compact (build/signoff-exu_compact/report.json, PASS), func at SS: setup slack 48.92 ps, hold slack 16.23 ps; read-back on its parasitics -0.08 and -0.10 ps from it, within 1.0 ps
+    netlist: 140444 instances, every loaded net annotated from exu.spef, exu_shift.sdc at SS: setup slack 414.0 ps, hold slack 16.0 ps
+    signoff: exu_shift.sdc at SS with inputs one by one, on exu.spef: setup slack 424.3 ps, hold slack 16.0 ps; on the parasitics of sign-off exu_compact: setup slack 436.05 ps, hold slack 16.13 ps
+    signoff: sign-off exu_compact (build/signoff-exu_compact/report.json, PASS), shift at SS: setup slack 436.08 ps, hold slack 16.23 ps; read-back on its parasitics -0.03 and -0.10 ps from it, within 1.0 ps
+    gds: top cell exu, 158.112 x 78.840 um, 164 cells, 43 layers
+
+The other four revisions' views were not made again in this release: their
+layouts are those of v4, bit for bit.

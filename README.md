@@ -7,29 +7,36 @@ register-file macros, and executes one shift/branch operation (partitioned
 64-bit adder, compare, branch, logic, a funnel shifter with exponent detect
 and a running block exponent) and one complex multiply-accumulate operation
 (eight 16x16 multipliers into four 40-bit lanes with eight accumulators). The
-block is one flat level, `exu`, in ASAP7 at 983.04 MHz at the SS corner, and
-in a 1105.92 MHz speed grade, `exu_1106`, with the same ports and outline.
+block is one flat level, `exu`, in ASAP7 at 983.04 MHz at the SS corner, in
+a 1105.92 MHz speed grade, `exu_1106`, with the same ports and outline, and
+in a compact derivative, `exu_compact`, the base in a die 15% smaller.
 
 ![Placement of exu: ten macros in five face-to-face pairs on the south edge](doc/layout.png)
 
 ## Targets and results
 
-This is release 1.3 of the block. Release 1.0 comes in two revisions with
+This is release 1.4 of the block. Release 1.0 comes in two revisions with
 the same ports, pipeline and floorplan: the base, which rounds MAC
 write-back half up, and the convergent-rounding ECO revision, which rounds
 half to even and is built from the base's routed database by a scripted
 ECO. Release 1.1 adds the speed grade `exu_1106` at 1105.92 MHz, built from
 the same RTL in the base's outline. Release 1.2 adds the grade's
-convergent-rounding revision `exu_1106_eco`, which the grade's spares could
-not build in metal. Release 1.3 places the grade again with its spares
-planned for that change, and builds the change as a metal-only ECO on them:
-every cell of the grade keeps its master, place and orientation, and only
-metal and via masks change.
+convergent-rounding revision `exu_1106_eco`, and release 1.3 places the
+grade again with its spares planned for that change and builds the change
+as a metal-only ECO on them. Release 1.4 adds the compact derivative
+`exu_compact`: the base's netlist, constraints, ports and pin order at
+983.04 MHz in a die of 12,466 um2 (158.112 x 78.84 um), 15.0% below the
+base's, because the block is instanced sixteen times in the parent.
+
+The derivative departs from the specification's 50% starting utilization
+by design: no outline within its 12,500 um2 can keep it, and it starts at
+59.3% (the derivation is in the specification, "Floorplan of the compact
+derivative"). The base keeps the 50% start and its outline.
 
 The layouts of releases 1.1 and 1.2 (grade g3 and its all-layer ECO
-revision ge7) rebuild from commit b220b7d. From this release on, `make`
-builds the new grade (g7) and its metal-only revision (ge11) in their place.
-The base and its ECO revision are unchanged and rebuild bit for bit.
+revision ge7) rebuild from commit b220b7d. `make` builds the base (r16),
+its ECO revision (e4), the grade (g7), its metal-only revision (ge11) and
+the derivative (k6).
 
 The base figures are from the whole sign-off run r16 and the ECO figures
 from e4 (see runs/). Both ended in SIGNOFF PASS, on the RTL of commit
@@ -38,16 +45,19 @@ and the ECO of commit 1c0ec03, and are recorded in commit 76639e7. The
 release bars (`--release`) passed on both revisions in runs b1 and b2 on the
 same layouts.
 
-`make signoff` from a clean checkout of commit 356bbb5 (run c4) rebuilt all
-four layouts bit for bit: the base and the ECO revision with the same
-`final.def` as r16 and e4, and the grade and its ECO revision with the same
-as g7 and ge11. It gave SIGNOFF PASS on all four (28, 29, 29 and 29 checks)
-and passed the project's own checks 4 of 4 on each layout, and the grade
-ECO's workload trace equalled the 983.04 MHz ECO revision's, in 143
-minutes. In that checkout the `lock` check had no locked copy of the limits
-to compare with and reported not applicable; the runs in the working tree
-passed it. `make views` then read back every view of all four within 0.1 ps of the sign-off
-(run v4, runs/release.rst and runs/views.rst).
+`make signoff` from a clean checkout of commit c4594b5 (run c5) rebuilt all
+five layouts bit for bit: the base and the ECO revision with the same
+`final.def` as r16 and e4, the grade and its ECO revision with the same as
+g7 and ge11, and the derivative with the same as k6. It gave SIGNOFF PASS on
+all five (28, 29, 29, 29 and 29 checks), passed the project's own checks 4
+of 4 on each layout and the derivative's floorplan check, and compared the
+grade ECO's workload trace, in 71 minutes. In that checkout the `lock`
+check had no locked copy of the limits to compare with and reported not
+applicable; the runs in the working tree (b7 among them) passed it. The
+commits after c4594b5 change documents and records only (the tree of the
+release equals it in every other file). `make views` read back every view
+of all four earlier configurations within 0.1 ps of the sign-off (run v4),
+and the derivative's in run v5 (runs/release.rst and runs/views.rst).
 
 | target | specification | base (r16) | ECO revision (e4) |
 |---|---|---|---|
@@ -128,6 +138,38 @@ orientation) and shows which layers kept their wires and vias.
 | DRC, LVS, routing | clean | 0 violations in 26 draws, which reached all 21 windows of changed wiring; LVS pass |
 | own checks | | 4 of 4 |
 
+The derivative's figures are from its whole sign-off run k6
+(runs/compact.rst), which ended in SIGNOFF PASS and is recorded in commit
+0bb7fa4, on the layout flow and settings of commit 40722eb and the
+derivative's limits (`signoff/exu_compact.limits.toml`: the base's, with
+the die at most 12,500 um2). Its `frozen` check holds the ports and pin
+order to the base's routed layout. The release bars on the same layout are
+run b7.
+
+![Placement of exu_compact at the scale of the base's picture, spare groups framed](doc/exu_compact_layout.png)
+
+| target | specification, derivative | base (r16) | derivative exu_compact (k6) |
+|---|---|---|---|
+| die area | at most 12,500 um2, 1.9 to 2.1 to 1 | 14,671 um2 (168.75 x 86.94 um) | 12,466 um2 (158.112 x 78.84 um), 2.01 to 1 |
+| core, utilization at the start / routed | the derivative's own start (59.3%) | 13,585 um2, 50.0% / 58.9% | 11,461 um2, 59.3% / 69.6% |
+| core_clk period at SS | 1.01725 ns | met | met |
+| setup slack, func / shift at SS | >= 0 | +57.1 ps / +380.8 ps | +48.9 ps / +436.1 ps |
+| setup slack, func at TT / FF | >= 0 | +326.9 ps / +360.3 ps | +317.1 ps / +351.9 ps |
+| hold slack, worst mode, at SS / TT / FF | >= 0 | +17.4 / +11.9 / +7.6 ps | +16.2 / +12.0 / +5.2 ps |
+| port-register clock spread at SS | 5% of the period (50.9 ps) or 30 ps | 12.3 ps | 30.3 ps |
+| clock latency and skew of core_clk at SS | | 250 ps, 33 ps | 247 ps, 42 ps |
+| ports and pin order | the base's | | kept (`frozen`) |
+| macro channels | | 10 um | 9 um |
+| cells | at most 1.5 times the planned 60,000 | 29,029 synthesized, 36,606 placed | the same netlist, 36,479 placed |
+| SLVT share of cells (own check) | at most 28% | 0.9% | 1.0% |
+| spares for the rounding change (count) | every gate of the patch finds one | | 120 of 120 within 20 um, each in its lane's group |
+| MACs and shift/branch ops per cycle | at least 7.9 and 0.98 | 8.0 and 1.0 | 8.0 and 1.0 |
+| power, workload at TT | | 91.7 mW | 91.5 mW |
+| static IR drop per rail | at most 3% | 2.02% VDD, 1.80% VSS | 2.19% VDD, 1.81% VSS |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 0 violations, LVS pass |
+| signal routing layers | M2 to M7 | M2 to M7 | M2 to M7 |
+| own checks | | 4 of 4 | 4 of 4 |
+
 Short excerpts of the sign-off reports and of the project's own checks are
 in `runs/signoff_excerpt.txt`, and the recorded figures in
 `runs/signoff.csv`.
@@ -145,23 +187,33 @@ recorded one (`make loops-trace`); synthesis, the layout flow through
 placement, the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout and the floorplan and scan check of the base;
 and the same steps for the grade, with the synthesis of the rounding patch
-onto the grade's spare functions.
+onto the grade's spare functions. The second lane also places the compact
+derivative, proves its placed netlist equal to the RTL, runs its early
+sign-off and its floorplan check with its own targets (`make
+compact-place`, `compact-equiv-place`, `compact-early`,
+`compact-floorplan-check`). On a clean checkout with an empty build folder
+and an empty HOME, CI's run of `make check` passed 19 of 19 steps in 358
+seconds (6 minutes).
 
 `make` rebuilds every result from the committed files: synthesis, the layout
 of the base (`make layout`, about 5 minutes at 4 threads), the ECO revision
 on it (`make eco`), the grade (`make grade-layout`, in `build/exu_1106`) and
-the grade's ECO revision on it (`make grade-eco`, in `build/exu_1106/eco`).
-`make signoff` signs off all four with the sign-off command, runs the
+the grade's ECO revision on it (`make grade-eco`, in `build/exu_1106/eco`)
+and the compact derivative (`make compact-layout`, in `build/exu_compact`).
+`make signoff` signs off all five with the sign-off command, runs the
+derivative's floorplan check, runs the
 project's own checks on each layout (scan shift through every chain, a
 four-state check that no control output is unknown after reset, clock
 arrival at SS and FF, and the cell mix) and compares the grade ECO's
 workload trace with the 983.04 MHz ECO revision's (`make grade-eco-trace`).
-`make views` writes the hand-off views of all four to `build/views/` and
+`make views` writes the hand-off views of all five to `build/views/` and
 reads each back, and `make grade-classes` and `make grade-spares` give the
 tables of the grade's record. `make grade-eco-count`, `grade-eco-report`,
 `grade-eco-wiring`, `grade-eco-masks`, `grade-eco-route-probe`,
 `grade-eco-picture` and `grade-scan-join` give those of the grade's ECO
-record. `make loops`, `make loops-direct` and `make eco-report` give the
+record. `make compact-classes`, `compact-eco-count`, `compact-wiring` and
+`compact-picture` give those of the derivative's record
+(runs/compact.rst). `make loops`, `make loops-direct` and `make eco-report` give the
 figures of the loop-closure and ECO records. Results go to `build/`, which
 you can make a link to a cache folder.
 
@@ -175,8 +227,39 @@ read from `$FLOW_HOME/platforms/asap7` at run time.
 ## Status
 
 The RTL is frozen (see the north-edge bit order in the interface
-description), and all four configurations are signed off. Closed in release
-1.3:
+description), and all five configurations are signed off. Closed in release
+1.4 (figures from k6, b7, c5, v5 and the DRC draws; commits 1c11c81 to
+c4594b5 for the flow, records after it):
+
+- The compact derivative `exu_compact` is signed off (k6, SIGNOFF PASS, 29
+  checks; release bars b7, 30 checks, lock compared) in a die of
+  12,466 um2, 15.0% below the base and under the specification's
+  12,500 um2, at 2.01 to 1, with +48.9 ps of setup at SS and +5.2 ps of
+  hold at FF. It was taken at the first outline: every candidate (k1 to
+  k6, runs/compact.rst) kept it and changed the flow or the spares.
+- The derivative departs from the 50% start by design (59.3%); its
+  floorplan check runs with its own targets in `make check` and `make
+  signoff`, and fails on an outline of aspect 2.5 with the same area
+  (design review, cases D1 to D4).
+- A flaw of the shared flow, found by the derivative's first sign-off (k1):
+  setup repair could leave a scan-enable tile net carrying `scan_en`
+  inverted, and flops moved onto it shifted in the functional mode. The
+  move now skips such nets (case D5); every earlier layout rebuilds bit for
+  bit under the fix (c5).
+- The spare count and the ECO stage share one assignment
+  (`flow/eco_assign.tcl`): the count runs the stage's own search without
+  writing a layout and fails, naming the gate, where the stage would stop
+  (on g7 at 15 um: lane 3's `_54_`), and passes at 20 um with ge11's mapping.
+  `make compact-eco-count` passes on the derivative, every gate in its own
+  lane's group within 18.3 um (case Y1).
+- g7 and the derivative had 40 DRC draws each: 0 violations and no marker
+  outside the stock classes; 143 of 153 windows of g7 and 124 of 128 of the
+  derivative were drawn (case Y2, runs/drc.rst).
+- The grade's 4 to 6 ps hold figure now names its source, the sign-off
+  command's notes on closing; it was not measured here (case Y3).
+- The derivative's views read back within 0.1 ps of its sign-off (v5).
+
+Closed in release 1.3:
 
 - The grade's spares are planned for the pending convergent rounding (the
   spare plan in the specification): each lane's group holds the patch's
@@ -243,12 +326,23 @@ Closed in release 1.0:
 
 Open or not done:
 
-- The spare count and the ECO stage measure reach differently: the count
-  takes spares within 20 um of any of a lane's accumulator bits or read
-  loads, the stage from the mean of each gate's placed pins. At 15 um the
-  count passed on g6 while the stage found no spare for one first-level
-  NAND2 of lane 3 (ge8, ge9). A passing count therefore shows that the
-  spares suffice in number and joins, not that every gate finds one.
+- The derivative's rounding revision is not built. Its spare count passes,
+  but lane 2's budget (102 ps for set 0) is at the low end of what the
+  grade's SLVT decisions took with their wires (93 to 106 ps), so that
+  revision may miss setup in lane 2.
+- The derivative's port registers lie up to 30.3 ps from the clock mean at
+  SS (21.0 at TT, 15.3 at FF), against 12.3 ps in the base: within the
+  sign-off's window (5% of the period, 50.9 ps), but not within 30 ps. The
+  project's own clock check reports this window and does not fail on it;
+  the sign-off's `clocks` check judges it. Bounding the tree builder's skew
+  (`-max_skew 15`) did not change it.
+- The derivative's hold slack at FF is +5.2 ps, 2.4 ps below the base's,
+  on a scan shift path between two entries of one register bank.
+- Repeated code: the patch's port mapping stands in both the 1.0 ECO and
+  the shared spare assignment, and the supply grid's removal in three
+  picture scripts. A change that shared them was taken back (1bf2bbe),
+  because no clean rebuild on it fitted the session.
+
 - One gate of lane 3 takes a spare of lane 2's group (13.4 um away); every
   lane group keeps 18 to 20 free gates for later changes.
 - A fresh global route of the grade's ECO revision gave less overflow (758
@@ -260,10 +354,9 @@ Open or not done:
 - DRC: each sign-off run checks 36 of the die's 153 windows, and `--seed`
   draws others. After 40 draws of each 1.0 layout, six windows of each
   (0,0 1,0 3,0 15,1 0,8 16,8, as column,row) were never checked by the
-  sign-off's DRC: the die's corners and the macro row. The new grade (g7)
-  has only the default draw of its sign-off, 36 windows; the draws of this
-  release went to the windows of the ECO's changed wiring. A draw cannot be
-  pointed at a window (runs/drc.rst).
+  sign-off's DRC: the die's corners and the macro row. After 40 draws,
+  ten windows of the grade g7 and four of the derivative were never drawn.
+  A draw cannot be pointed at a window (runs/drc.rst).
 - Two mutants survive the bench in every configuration (runs/mutants.rst).
   Mutant 23, a MAC write at edge 8 that an adder result no longer cancels,
   can only show under a program that breaks program rule 2; a property
@@ -302,7 +395,7 @@ Open or not done:
 
 - [Specification](doc/specification.rst): behaviour, pipeline, floorplan, derived sizes, the grade's spare plan and the revisions
 - [Interface](doc/interface.rst): ports, register map, north-edge bit order and the outcome where requests meet
-- [Integration notes](doc/integration.rst): pins, clocks, budgets, resets, scan, supplies, views and the masks of the grade's rounding revision
+- [Integration notes](doc/integration.rst): pins, clocks, budgets, resets, scan, supplies, views, the masks of the grade's rounding revision and the compact derivative
 - [Design review](doc/design_review.rst): failing cases and the test that covers each
-- [Runs](runs/README.rst): the table of runs, the grade, loop-closure, ECO, DRC and release records
+- [Runs](runs/README.rst): the table of runs, the grade, the compact derivative, loop-closure, ECO, DRC and release records
 - [Tools](tools/README.rst): the tools, their versions and which step each runs
