@@ -24,7 +24,7 @@ model and the tie run's expected answers. Applied with patch -p1 to a copy of tb
        t = 32767;
 --- a/tb/exu_tb.sv
 +++ b/tb/exu_tb.sv
-@@ -1709,8 +1709,8 @@
+@@ -1763,8 +1763,8 @@
        if (lane_product(2, 1'b1, 64'h8000_8000_8000_8000, 64'h8000_8000_8000_8000) != 64'sh8000_0000 ||
            lane_product(3, 1'b1, 64'h0002_0003_0000_0000, 64'h0005_0007_0000_0000) != -1)
          fail("model: conjugate product");
@@ -35,7 +35,7 @@ model and the tie run's expected answers. Applied with patch -p1 to a copy of tb
        if (round_sat(-40'sd16384, s) != 16'd0 || round_sat(-40'sd16385, s) != 16'hFFFF)
          fail("model: round negative ties");
        if (round_sat(40'd1073709056, s) != 16'h7FFF || s)
-@@ -1890,24 +1890,24 @@
+@@ -1944,24 +1944,24 @@
      int tie_counts[TIE_KINDS];
      int tie_lanes_checked = 0;
  
@@ -67,7 +67,7 @@ model and the tie run's expected answers. Applied with patch -p1 to a copy of tb
  
          // One step either side of half
          '{     0, HALF + 1,      1, 1'b0},
-@@ -1920,7 +1920,7 @@
+@@ -1974,7 +1974,7 @@
          '{    -3, HALF - 1,     -3, 1'b0},
  
          // Upper bound, not clipped
@@ -76,7 +76,7 @@ model and the tie run's expected answers. Applied with patch -p1 to a copy of tb
          '{ 32765, HALF,      32766, 1'b0},
          '{ 32766, HALF - 1,  32766, 1'b0},
          '{ 32767, HALF - 1,  32767, 1'b0},
-@@ -1929,10 +1929,10 @@
+@@ -1983,10 +1983,10 @@
          '{ 32767, HALF,      32767, 1'b1},
          '{ 32766, HALF + 1,  32767, 1'b0},
          '{ 16383, HALF,      16384, 1'b0},

@@ -170,6 +170,7 @@ module exu_tb;
   int         csr_reads_checked = 0;
   int         cfg_accessors = 0;
   int         cfg_rdata_seen = 0;
+  bit         cut_read_id = 1'b0;
 
   // Load-queue depths are known only while every load lands
   bit         queue_depth_valid = 1'b1;
@@ -1602,6 +1603,25 @@ module exu_tb;
       cfg_check(CSR_BLKEXP);
     endtask
 
+    // Register-port reset at a delay after a read of ID starts
+    task cfg_reset_during_read_id(real delay);
+      bit [31:0] rdata;
+      bit done;
+      cut_read_id = 1'b1;
+      fork
+        cfg_access(1'b0, CSR_ID, '0, 1'b0, rdata, done);
+        begin
+          @(posedge cfg_clk);
+          #(delay);
+          cfg_reset_pulse(3);
+        end
+      join
+      wait (!cfg_busy);
+      cut_read_id = 1'b0;
+      @(posedge cfg_clk);
+      cfg_check(CSR_ID);
+    endtask
+
     // Core reset at a delay after the request rises
     task core_reset_during(bit write, real delay, bit [7:0] addr, bit [31:0] value);
       bit [31:0] rdata;
@@ -1637,6 +1657,11 @@ module exu_tb;
         cfg_reset_during(1'b1, delays[i], 32'h0000_0010 + 32'(i));
         cfg_reset_during(1'b0, delays[i], '0);
       end
+
+      // Register-port reset at every point of a read, in steps of 2.5 ns
+      $display("cfg_reset: register-port reset at each point of a read of ID");
+      for (int i = 0; i < 48; i++)
+        cfg_reset_during_read_id(0.5 + 2.5 * real'(i));
 
       // Reset held across a request, served once it ends
       $display("cfg_reset: request raised while the register port is in reset");
@@ -2334,6 +2359,10 @@ module exu_tb;
     end else if (!cfg_busy && ccyc > cfg_idle_since + 1 && ccyc > cfg_rise_edge + 2 && cfg_ack !== 1'b0) begin
       fail($sformatf("cfg_ack %b with no request", cfg_ack));
     end
+
+    // Read data of an acknowledge taken before the register-port reset acts
+    if (cut_read_id && ccyc >= cfg_fall_edge && ccyc <= cfg_fall_edge + 2 && cfg_ack === 1'b1 && cfg_rdata !== 32'h4558_5501)
+      fail($sformatf("cfg_rdata %08h with cfg_ack for a read of ID cut by a register-port reset", cfg_rdata));
 
     // Read data only while a read is acknowledged
     if (ccyc >= cfg_fall_edge + 3) begin
