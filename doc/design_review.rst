@@ -76,10 +76,13 @@ with ``+test=NAME``.
        clocks. A ``cfg_clk`` reset 1 ns after a write cannot undo the write
        that the core performs at 3 ns.
      - high
-     - The core-side handshake flip-flops are reset only by ``cfg_rst_n``
-       synchronized into ``core_clk``. A core reset only delays serving a
-       request, and a request that the core has seen before a ``cfg_clk``
-       reset is completed in the core.
+     - The core-side request synchronizer and acknowledge are reset only by
+       ``cfg_rst_n`` synchronized into ``core_clk``, and the read-data
+       holding register by neither reset: it changes only when the core
+       performs a request, so an acknowledge taken on the ``cfg_clk`` side
+       before its own reset acts carries the data read. A core reset only
+       delays serving a request, and a request that the core has seen before
+       a ``cfg_clk`` reset is completed in the core.
      - ``+test=cfg_reset``, ``+test=regport``
    * - R6
      - Loads every cycle to even registers keep the queue at about nine

@@ -380,10 +380,11 @@ Core reset alone
   zero), the block exponent (to -39), STATUS, CTRL and the counters are reset.
   The register file keeps its contents.
 * The register port serves no request while the core is in reset. The
-  core-side handshake flip-flops (request synchronizer, acknowledge, read-data
-  holding register) are reset only by ``cfg_rst_n``, so a core reset never
-  cuts a handshake: a request is served after the core leaves reset, and one
-  already acknowledged completes normally with the data it read.
+  core-side handshake flip-flops (request synchronizer and acknowledge) are
+  reset only by ``cfg_rst_n``, and the read-data holding register by neither
+  reset, so a core reset never cuts a handshake: a request is served after
+  the core leaves reset, and one already acknowledged completes normally with
+  the data it read.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,9 +392,12 @@ Register-port reset alone
 * ``cfg_ack`` and ``cfg_rdata`` are low while the ``cfg_clk`` domain is in
   reset, and requests are ignored until it leaves reset.
 * ``cfg_rst_n`` is also synchronized into ``core_clk`` and resets the
-  core-side handshake flip-flops. A request that the core has already seen is
-  completed in the core (a write takes effect), and the ``cfg_clk`` side
-  forgets it.
+  core-side handshake flip-flops (request synchronizer and acknowledge). A
+  request that the core has already seen is completed in the core (a write
+  takes effect), and the ``cfg_clk`` side forgets it. The read-data holding
+  register has no reset and changes only when the core performs a request, so
+  an acknowledge that the ``cfg_clk`` side takes before its own reset acts
+  carries the data that was read.
 
 Clocks, scan and test
 ---------------------

@@ -117,22 +117,27 @@ module exu_regport (
   );
 
   // Serve the request in the first core cycle that sees it out of reset.
-  // These flops follow only the register port's reset, so that a core reset
-  // delays a request but never cuts a handshake.
+  // The acknowledge follows only the register port's reset, so that a core
+  // reset delays a request but never cuts a handshake.
   assign access = request_seen & !core_ack_q & core_rst_n;
   assign address = cfg_addr_q[7:2];
   assign write_access = access & cfg_write_q;
 
   always_ff @(posedge core_clk) begin
-    if (!handshake_rst_n) begin
+    if (!handshake_rst_n)
       core_ack_q <= 1'b0;
-      read_hold_q <= '0;
-    end else if (access) begin
+    else if (access)
       core_ack_q <= 1'b1;
-      read_hold_q <= cfg_write_q ? 32'd0 : read_value;
-    end else if (!request_seen) begin
+    else if (!request_seen)
       core_ack_q <= 1'b0;
-    end
+  end
+
+  // The read data has no reset: it changes only at an access, so it holds
+  // the value behind any acknowledge that cfg_clk can still take, through a
+  // register-port reset too.
+  always_ff @(posedge core_clk) begin
+    if (access)
+      read_hold_q <= cfg_write_q ? 32'd0 : read_value;
   end
 
   // Read the addressed register

@@ -49,7 +49,7 @@ reason = "The access registers are loaded with the request and stay unchanged un
 scheme = "qualified"
 from = ["u_regport.read_hold_q"]
 to = ["u_regport.cfg_rdata"]
-reason = "The read data is held in core_clk from the acknowledge until the request falls, and cfg_clk loads cfg_rdata from it only behind the synchronized acknowledge"
+reason = "The read data has no reset and changes only at a core_clk access, which needs the synchronized request high and the acknowledge low, so it holds from the acknowledge until the next request, through a cfg_rst_n assertion too; cfg_clk loads cfg_rdata from it only behind the synchronized acknowledge"
 
 # Resets
 [[crossing]]
