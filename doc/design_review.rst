@@ -120,8 +120,9 @@ with ``+test=NAME``.
        or when the load took a free port cycle before the window of the
        write opened.
      - high
-     - A value that becomes visible cancels every older unwritten write to
-       its register (specification, "Write ordering").
+     - A value that becomes visible in cycle v cancels every older write to
+       its register that is due after edge v (specification, "Write
+       ordering").
      - ``+test=order``
    * - S2
      - Stalls changed the results of a program, because latencies counted

@@ -265,7 +265,7 @@ running while a reset is low, and hold each reset low for at least three
 edges of its own clock, at power-up too. The specification requires this,
 because after a shorter ``cfg_rst_n`` pulse the core side of the register
 port can leave reset while the ``cfg_clk`` side still holds a request from
-power-up.
+power-up. At power-up, ``cfg_rst_n`` must fall before ``core_rst_n`` rises.
 
 After ``core_rst_n`` rises, ``op_stall`` stays high until the core domain
 has left reset. Present the first bundle at an edge at which ``op_stall`` is
@@ -276,8 +276,10 @@ The register port is a four-phase handshake on ``cfg_clk``. Raise
 ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, hold
 all four until ``cfg_ack`` rises, then drop ``cfg_req`` and wait for
 ``cfg_ack`` to fall before the next request. With both clocks at speed and
-the core out of reset, ``cfg_ack`` follows within four ``cfg_clk`` edges,
-but there is no fixed count. A request raised while the core is in reset is
+the core out of reset, ``cfg_ack`` rises at one of the four ``cfg_clk``
+edges after the edge that first samples ``cfg_req`` high, so you see it high
+by the fifth edge, and it falls at one of the four edges after the edge that
+first samples ``cfg_req`` low, but there is no fixed count. A request raised while the core is in reset is
 served after the core leaves reset. The edge counts and every case in which
 a reset meets traffic are given in "Alamosa-EXU interface", sections
 "Resets" and "Where requests meet".

@@ -138,10 +138,11 @@ The register port is a four-phase request/acknowledge handshake on
 the synchronized request, so they must not change while ``cfg_req`` is high
 and ``cfg_ack`` is low. The core side takes a few ``core_clk`` cycles, far
 less than one ``cfg_clk`` period. With both clocks at their specified
-frequencies and the core out of reset, ``cfg_ack`` therefore rises within
-four ``cfg_clk`` edges after the edge that first samples ``cfg_req`` high,
-and falls within four edges after the edge that first samples it low. There
-is no fixed count, and you must wait for ``cfg_ack``. ``cfg_rdata`` is zero
+frequencies and the core out of reset, ``cfg_ack`` therefore rises at one of
+the four ``cfg_clk`` edges after the edge that first samples ``cfg_req``
+high, so you see it high by the fifth edge, and it falls at one of the four
+edges after the edge that first samples ``cfg_req`` low. There is no fixed
+count, and you must wait for ``cfg_ack``. ``cfg_rdata`` is zero
 while ``cfg_ack`` is low and while a write is acknowledged.
 
 Register map
@@ -160,7 +161,7 @@ address  name      access  reset           contents
 0x0C     BLKEXP    RW      0xFFFFFFD9      block exponent, bits [7:0] written, read sign-extended
 0x10     BUNDLES   RW      0               accepted bundles with at least one valid slot
 0x14     MACOPS    RW      0               accepted MAC operations with opcode 1 to 4
-0x18     STALLS    RW      0               cycles in which ``op_stall`` is high out of reset
+0x18     STALLS    RW      0               cycles in which ``op_stall`` is high, except while it is held high for a core reset (edges e1+3 to r1+3)
 =======  ========  ======  ==============  ============================================
 
 The counters count only while CTRL bit 0 is 1 and wrap at 2^32. A write to a
@@ -176,7 +177,8 @@ synchronized in its own domain (``core_rst_n`` by three flip-flops,
 edge at which it ends, are known at the pins only to within one clock edge.
 The specification gives the edge counts. Hold each reset low for at least
 three edges of its own clock, with both clocks running, at power-up as at
-any later reset.
+any later reset. At power-up, ``cfg_rst_n`` must fall before ``core_rst_n``
+rises.
 
 ``op_stall`` rises one edge before the core domain's reset takes effect and
 falls one edge after the domain has left reset, so no bundle is accepted at
@@ -212,17 +214,18 @@ Register file
    * - A load and a pipeline result for one register, the load visible
        first.
      - The pipeline result stays. The load is dropped from its queue if it
-       has not yet been written.
+       is due after the cycle in which the pipeline result becomes visible.
    * - A load and a pipeline result for one register, the pipeline result
        visible first.
-     - The load stays. A pipeline write still waiting for its write edge is
-       cancelled.
+     - The load stays. A pipeline write due after the cycle in which the load
+       becomes visible is cancelled.
    * - A load and a pipeline result for one register, visible in the same
        cycle.
      - The pipeline result stays and the load is dropped.
    * - Two loads to one register.
      - The later load stays. The older one is dropped from the queue if it
-       has not yet been written. Two loads never arrive in one cycle,
+       is due after the cycle in which the later load becomes visible. Two
+       loads never arrive in one cycle,
        because there is one load port.
    * - A read in the cycle of a write.
      - The read returns the youngest value visible in its cycle, whether or
@@ -282,8 +285,12 @@ Around resets
      - May be dropped or written.
    * - Queued loads and pipeline writes not yet written when a core reset
        takes effect.
-     - May be lost. Each such register holds its old or its new value until
-       it is written again.
+     - May be lost. Each such register holds the value last written to the
+       register file, or its new value, until it is written again.
+   * - Store and branch outputs of bundles in flight when a core reset
+       takes effect.
+     - Dropped. ``st_`` and ``br_`` are zero from cycle e1+4 until bundles
+       accepted after the reset drive them.
    * - A register-port request while the core is in reset.
      - Served after the core leaves reset. An access already acknowledged
        completes with the data it read.

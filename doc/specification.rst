@@ -106,7 +106,7 @@ code    name     class      result
 
 Codes 17 to 31 are treated as NOP. Operations with ``width`` 3 compare and
 add over bits [39:0]; CMP results are then all ones or zero in all 64 bits.
-AND to MOV ignore ``width``.
+AND to BEXR (codes 6 to 15) ignore ``width``.
 
 Shifts
 ~~~~~~
@@ -251,14 +251,16 @@ Write ordering
 ~~~~~~~~~~~~~~
 
 Writes to one register take effect in the order in which they become visible.
-When a value becomes visible, every older write to the same register that has
-not yet reached the macros is cancelled, both in the write stage and in the
-bypass, so that an older write can never overwrite a newer one. This covers:
+When a value becomes visible in cycle v, every older write to the same
+register that is due after edge v is cancelled, both in the write stage and in
+the bypass, so that an older write can never overwrite a newer one. An older
+write due at edge v itself is still written there, before the newer value,
+and no read from cycle v on returns it. This covers:
 
 * an older load in the load queue that a pipeline result overtakes (it is
   dropped);
-* an older pipeline write that is still waiting for its write edge when a
-  newer load return arrives (it is dropped);
+* an older pipeline write due after the cycle in which a newer load return
+  becomes visible (it is dropped);
 * an older load in the queue that a newer load to the same register
   overtakes (it is dropped).
 
@@ -300,7 +302,9 @@ cycle late. When a queue first reaches 6 entries at edge c, bundles can still
 be accepted at edges c and c+1. The last of them writes by edge c+10, so the
 port can be taken by pipeline writes for at most ten more edges, during which
 at most ten more loads arrive. The queue therefore never holds more than 16
-loads, and an assertion checks it.
+loads, and an assertion checks it. A dropped load keeps its place and counts
+toward the threshold until it reaches the head of its queue, which it leaves
+at the next edge without a write.
 
 A load stream at the full rate of one load per cycle to one bank uses every
 edge of that bank's port. Once the queue reaches the threshold, bundles are
@@ -330,7 +334,7 @@ address  name      access  reset           contents
 0x0C     BLKEXP    RW      0xFFFFFFD9      block exponent, bits [7:0] written, read sign-extended
 0x10     BUNDLES   RW      0               accepted bundles with at least one valid slot
 0x14     MACOPS    RW      0               accepted MAC operations with opcode 1 to 4
-0x18     STALLS    RW      0               cycles in which ``op_stall`` is high out of reset
+0x18     STALLS    RW      0               cycles in which ``op_stall`` is high, except while it is held high for a core reset (edges e1+3 to r1+3)
 =======  ========  ======  ==============  ============================================
 
 The counters count only while CTRL bit 0 is 1 and wrap at 2^32. A write to a
@@ -368,6 +372,12 @@ acts at edges e1+3 and later. Counting from the first edge r1 that
 samples it high again, the domain's reset acts for the last time at edge
 r1+2, ``op_stall`` is still high at edge r1+3, and the first bundle can be
 accepted at edge r1+4.
+
+Counting ``cfg_clk`` edges from the first edge f1 that samples ``cfg_rst_n``
+low, the ``cfg_clk`` domain's reset acts at edges f1+2 and later, so
+``cfg_ack`` and ``cfg_rdata`` are low from edge f1+3. Counting from the first
+edge g1 that samples it high, it acts for the last time at edge g1+1, and a
+request held high is first taken at edge g1+2.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
