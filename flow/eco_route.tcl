@@ -5,6 +5,8 @@ set start_time [clock milliseconds]
 set patched_def [setting_from_env FLOW_ECO_DEF $result_dir/eco_patched.def]
 set changed_file [setting_from_env FLOW_ECO_NETS $result_dir/eco_changed_nets.txt]
 set routed_def [setting_from_env FLOW_ECO_ROUTED $result_dir/eco_routed.def]
+set blocking_file [setting_from_env FLOW_ECO_BLOCKING $result_dir/eco_blocking_nets.txt]
+set blocking_margin 0.4
 set hold_script [file dirname [info script]]/eco_hold.py
 set work_dir $result_dir/eco_route
 file mkdir $work_dir
@@ -69,6 +71,67 @@ foreach net [$block getNets] {
 set instance_count [llength [$block getInsts]]
 puts "eco_route: [llength $changed_nets] nets to route ([elapsed])"
 
+# List the held nets beside the violations that the changed nets are in
+# A held net whose wiring on the violation's layer comes within
+# blocking_margin of it may close the only ways to the pins there: the list
+# lets a further pass route those nets again with the changed ones.
+proc write_blocking_nets {report changed_names blocking_file} {
+  global blocking_margin
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {round($blocking_margin * $units)}]
+  set windows {}
+  set entries [regexp -all -inline {srcs:[^\n]*\n[^\n]*bbox = \([^)]*\) - \([^)]*\) on Layer \S+} $report]
+  if {[llength $entries] != [regexp -all -line {^\s*violation type} $report]} {
+    fail "the router's report holds [llength $entries] readable violations of\
+      [regexp -all -line {^\s*violation type} $report]"
+  }
+  foreach entry $entries {
+    if {![regexp {srcs:([^\n]*)\n.*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+            $entry - sources x0 y0 x1 y1 layer]} {
+      fail "unread violation in the router's report: $entry"
+    }
+    set changed 0
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source] && [dict exists $changed_names [string range $source 4 end]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend windows [list $layer [expr {round($x0 * $units) - $margin}] [expr {round($y0 * $units) - $margin}] \
+                         [expr {round($x1 * $units) + $margin}] [expr {round($y1 * $units) + $margin}]]
+    }
+  }
+  set blocking {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        foreach window $windows {
+          lassign $window window_layer wx0 wy0 wx1 wy1
+          if {$layer eq $window_layer && [$box xMax] >= $wx0 && [$box xMin] <= $wx1 &&
+              [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
+            dict set blocking [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  set handle [open $blocking_file w]
+  foreach name [lsort [dict keys $blocking]] {
+    puts $handle $name
+  }
+  close $handle
+  puts "eco_route: [llength $windows] violations of the changed nets, [dict size $blocking] held nets\
+    within $blocking_margin um of them, listed in $blocking_file"
+}
+
 # Route the changed nets
 set_layers
 if {[catch {global_route -congestion_report_file $report_dir/eco_route_congestion.rpt} message]} {
@@ -109,6 +172,7 @@ if {[file exists $drc_report]} {
 set violations [expr {$violations - $keep_out_count}]
 puts "eco_route: $violations routing violations, and $keep_out_count of held wiring at keep-outs"
 if {$violations > 0} {
+  write_blocking_nets $report $changed_names $blocking_file
   fail "$violations routing violations, listed in $drc_report"
 }
 

@@ -101,19 +101,32 @@ grade-scan-join: $(GRADE_FINAL)
 # The streaming step below runs the base's rule in this folder, which must
 # not see these rules
 ifneq ($(FLOW_OUT),$(GRADE_ECO_FLOW))
-# Route the changed nets alone, every other wire held
+# Route the changed nets alone, every other wire held. Where the router
+# leaves violations of the changed nets, a further pass routes again the
+# held nets beside them (at most three passes); routed_nets.txt lists every
+# net routed in the last pass.
+ECO_ROUTE_PASSES = 1 2 3
+
 $(GRADE_ECO_FLOW)/stamps/route.sha256: $(GRADE_ECO_FLOW)/7_patch.def FORCE
 	$(call digest,flow/eco_route.tcl flow/eco_hold.py $(FLOW_COMMON) $(GRADE_ECO_FLOW)/7_patch.def \
-		$(GRADE_ECO_FLOW)/changed_nets.txt,$(FLOW_WORDS))
+		$(GRADE_ECO_FLOW)/changed_nets.txt,$(FLOW_WORDS) $(ECO_ROUTE_PASSES))
 
 $(GRADE_ECO_FLOW)/7_route.def: $(GRADE_ECO_FLOW)/stamps/route.sha256
 	@echo "eco: route the changed nets"
-	@$(GRADE_ECO_SETTINGS) FLOW_RESULTS=$(GRADE_ECO_FLOW) FLOW_ECO_DEF=$(GRADE_ECO_FLOW)/7_patch.def \
-		FLOW_ECO_NETS=$(GRADE_ECO_FLOW)/changed_nets.txt FLOW_ECO_ROUTED=$@.tmp \
-		$(PNR) $(PNR_FLAGS) -log $(GRADE_ECO_FLOW)/logs/route.log flow/eco_route.tcl > /dev/null \
-		|| { grep -E 'FAIL|ERROR|Error' $(GRADE_ECO_FLOW)/logs/route.log | tail -20; exit 1; }
+	@cp $(GRADE_ECO_FLOW)/changed_nets.txt $(GRADE_ECO_FLOW)/routed_nets.txt
+	@for pass in $(ECO_ROUTE_PASSES); do \
+		log=$(GRADE_ECO_FLOW)/logs/route_$$pass.log; rm -f $(GRADE_ECO_FLOW)/blocking_nets.txt; \
+		if $(GRADE_ECO_SETTINGS) FLOW_RESULTS=$(GRADE_ECO_FLOW) FLOW_ECO_DEF=$(GRADE_ECO_FLOW)/7_patch.def \
+			FLOW_ECO_NETS=$(GRADE_ECO_FLOW)/routed_nets.txt FLOW_ECO_ROUTED=$@.tmp \
+			FLOW_ECO_BLOCKING=$(GRADE_ECO_FLOW)/blocking_nets.txt \
+			$(PNR) $(PNR_FLAGS) -log $$log flow/eco_route.tcl > /dev/null; then \
+			grep -E '^eco_route: [0-9]+ (nets to route|routing violations)' $$log; exit 0; fi; \
+		grep -E 'FAIL|ERROR|Error|^eco_route: [0-9]+ violations of' $$log | tail -20; \
+		if [ ! -s $(GRADE_ECO_FLOW)/blocking_nets.txt ]; then exit 1; fi; \
+		echo "eco: pass $$pass left violations; $$(wc -l < $(GRADE_ECO_FLOW)/blocking_nets.txt) held nets beside them are routed again"; \
+		sort -u -o $(GRADE_ECO_FLOW)/routed_nets.txt $(GRADE_ECO_FLOW)/routed_nets.txt $(GRADE_ECO_FLOW)/blocking_nets.txt; \
+	done; echo "FAIL: routing violations left after $(words $(ECO_ROUTE_PASSES)) passes"; exit 1
 	@mv $@.tmp $@
-	@grep -E '^(eco route:|FAIL)' $(GRADE_ECO_FLOW)/logs/route.log || true
 
 # Extract and write the final layout
 $(GRADE_ECO_FLOW)/stamps/finish.sha256: $(GRADE_ECO_FLOW)/7_route.def FORCE
