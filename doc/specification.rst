@@ -845,9 +845,17 @@ NOR2, two INV and one each of XOR2, AO21, OA21 and a scan flop). That is 4 x
 placed cells (0.7%).
 
 The decision must fit between the latest accumulator bit and the required
-time of its read path load. In the grade's layout of release 1.2 that budget
-was 109 to 164 ps at SS (lane 3's second set had the least), and the
-decision's output must also cross the 20 to 28 um from the bits to the load.
+time of its read path load. Left to chance, that budget was 109 to 164 ps at
+SS in the grade's layout of release 1.2 and 106.6 to 146.2 ps in a layout
+of release 1.5 (run g8, runs/grade_eco.rst), and the decision's output must
+also cross the 20 to 28 um from the bits to the load. The grade's layout
+therefore reserves it: setup repair after the clock tree and after global
+routing holds every path through the eight read path loads 125 ps below the
+period (``rounding_budget``), the largest loss that the wired decision
+caused on g8 (100 ps) and 25 ps for the spread of the wires. Placement runs
+without that bound, because timing-driven placement then drew a lane's read
+loads 42 um from its bits, out of reach of the spares. The signed-off grade
+has a budget of 142.6 to 179.6 ps.
 Synthesis estimates the decision's 4 levels, before wires, at 106.4 ps in RVT
 x2 gates, 80.4 ps in LVT and 69.4 ps in SLVT. So RVT leaves lane 3 nothing
 for the wires, LVT 29 ps and SLVT 40 ps, and in release 1.2 the wires of RVT

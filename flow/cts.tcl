@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/netlist.tcl
+source [file dirname [info script]]/rounding_budget.tcl
 open_stage 5_place
 set block [ord::get_db_block]
 
@@ -136,7 +137,9 @@ report_clock_skew -setup -corner slow -digits 3
 report_clock_latency -corner slow -digits 3 > $report_dir/cts_latency.rpt
 
 # Repair setup, then hold in both modes
+hold_rounding_budget
 repair_timing -setup -setup_margin $setup_margin
+release_rounding_budget
 repair_timing -hold -hold_margin $hold_margin
 foreach file [lrange $sdc_files 1 end] {
   read_constraints $file

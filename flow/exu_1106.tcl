@@ -31,6 +31,17 @@ lappend spare_groups mac_operands {u_mac_slot.opa* u_mac_slot.opb*} $select_spar
 lappend spare_groups sb_operands {u_sb_slot.opa* u_sb_slot.opb*} $select_spares
 lappend spare_groups regport {u_regport.*} $select_spares
 
+# Rounding budget
+# Wired into a layout repaired without a budget, the decision and its wires
+# took 76 to 100 ps from the rounding paths at SS, and one lane missed
+# (runs/grade_eco.rst, release 1.5). Setup repair after the tree and after
+# global routing therefore holds the paths through the read loads of the
+# half bits 125 ps below the period: the largest loss and 25 ps for the
+# spread of the wires between layouts. Placement runs without it, since
+# timing-driven placement then drew the read loads up to 42 um from their
+# bits, out of the spares' reach.
+set rounding_budget 125
+
 # Repair margins
 # The register-port counters, the MAC write-back through the bypass and the
 # adder into the MAC operands lead at sign-off (+23 ps at SS on the second

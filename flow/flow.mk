@@ -47,10 +47,12 @@ $(FLOW_STAMPS)/place.sha256: $(FLOW_OUT)/4_scan.odb FORCE
 	$(call digest,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_SHARED) $(FLOW_OUT)/4_scan.odb,$(FLOW_WORDS))
 
 $(FLOW_STAMPS)/cts.sha256: $(FLOW_OUT)/5_place.odb FORCE
-	$(call digest,$(FLOW_DIR)/cts.tcl $(FLOW_SHARED) $(FLOW_OUT)/5_place.odb,$(FLOW_WORDS))
+	$(call digest,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/rounding_budget.tcl $(FLOW_SHARED) \
+		$(FLOW_OUT)/5_place.odb,$(FLOW_WORDS))
 
 $(FLOW_STAMPS)/route.sha256: $(FLOW_OUT)/6_cts.odb FORCE
-	$(call digest,$(FLOW_DIR)/route.tcl $(FLOW_SHARED) $(FLOW_OUT)/6_cts.odb,$(FLOW_WORDS))
+	$(call digest,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/rounding_budget.tcl $(FLOW_SHARED) \
+		$(FLOW_OUT)/6_cts.odb,$(FLOW_WORDS))
 
 $(FLOW_STAMPS)/finish.sha256: $(FLOW_OUT)/7_route.odb FORCE
 	$(call digest,$(FLOW_DIR)/finish.tcl $(FLOW_SHARED) $(FLOW_OUT)/7_route.odb,$(FLOW_WORDS))

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/netlist.tcl
+source [file dirname [info script]]/rounding_budget.tcl
 set ::clock_tree_built 1
 open_stage 6_cts
 set_propagated_clock [all_clocks]
@@ -13,7 +14,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
 read_constraints [lindex $sdc_files 0]
 set_propagated_clock [all_clocks]
+hold_rounding_budget
 repair_timing -setup -setup_margin $route_setup_margin
+release_rounding_budget
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
