@@ -54,8 +54,10 @@ set route_adjustment 0.25
 
 # Floorplan
 set core_utilization 0.50
-# Core width and height in um, where a grade keeps a released outline; empty sizes the core from the netlist
-set core_size {}
+# Core width and height in um. The base keeps the core of its first release,
+# sized from that netlist at 50% utilization, so that a later netlist takes
+# the same place and pins in the parent; empty sizes the core from the netlist.
+set core_size {164.43 82.62}
 set core_aspect 2.0
 set core_margin 2.16
 set site_name asap7sc7p5t
