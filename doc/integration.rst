@@ -10,11 +10,10 @@ M9 straps. You place it as a macro from its LEF abstract and time it from its
 Liberty models, or flat from its netlist and parasitics.
 
 Unless a figure names another source, it comes from the whole sign-off run
-r15 of the base revision, which ended in SIGNOFF PASS. It ran on the layout
-of r14 (see runs/) and gave the same figures, as did r16 on the same layout,
-whose longer power-up reset in the testbench moved the workload's power
-from 91.8 to 91.7 mW. The views of the base revision are made from that
-layout.
+r18 of the base revision in release 1.5, which ended in SIGNOFF PASS (see
+runs/). The base keeps the outline, pins and supply straps of its earlier
+releases. Figures of the views under "Views" were read on the release 1.4
+layout (runs v4 and v5) and were not made again on r18.
 
 Views
 -----
@@ -178,22 +177,22 @@ drives a tree of its own inside the block, so you deliver each to its pin as
 a single sink. The block's constraints carry 30 ps of setup and 8 ps of hold
 uncertainty.
 
-The port registers see these clock latencies from the clock pins (r15, the
+The port registers see these clock latencies from the clock pins (r18, the
 clocks check). The spread is the largest distance of a port register from
 the mean of all registers, and sign-off allows 50.9 ps (5% of the period).
 
 ======  ==============================  ====================  ========================
 corner  ``core_clk`` mean arrival (ps)  port register spread  ``cfg_clk`` mean arrival
 ======  ==============================  ====================  ========================
-SS      249.8                           12.3 ps               72.0 ps
-TT      182.3                           10.1 ps               51.6 ps
-FF      144.5                           10.1 ps               40.6 ps
+SS      254.5                           13.4 ps               71.7 ps
+TT      186.3                           10.0 ps               51.0 ps
+FF      148.1                           8.3 ps                39.8 ps
 ======  ==============================  ====================  ========================
 
 ``make clock-report`` on the same layout (logs in ``build/checks/``) puts the
-``core_clk`` port registers between -12.7 and +10.9 ps of the mean at SS and
-between -7.6 and +9.9 ps at FF. The macros are clocked ahead of the
-registers, by 50.7 ps at SS and 28.9 ps at FF (run r13, same layout).
+``core_clk`` port registers between -13.7 and +14.0 ps of the mean at SS and
+between -5.8 and +8.6 ps at FF. The macros are clocked ahead of the
+registers, by 34.0 to 70.4 ps at SS.
 
 Port budgets
 ------------
@@ -295,8 +294,8 @@ chain  scan input        scan output        clock     flops  inverts
 =====  ================  =================  ========  =====  =======
 0      ``scan_in[0]``    ``scan_out[0]``    core_clk  757    yes
 1      ``scan_in[1]``    ``scan_out[1]``    core_clk  758    no
-2      ``scan_in[2]``    ``scan_out[2]``    core_clk  759    yes
-3      ``scan_in[3]``    ``scan_out[3]``    core_clk  757    yes
+2      ``scan_in[2]``    ``scan_out[2]``    core_clk  758    no
+3      ``scan_in[3]``    ``scan_out[3]``    core_clk  758    no
 4      ``scan_in[4]``    ``scan_out[4]``    core_clk  757    yes
 5      ``scan_in[5]``    ``scan_out[5]``    core_clk  757    yes
 6      ``scan_in[6]``    ``scan_out[6]``    core_clk  757    yes
@@ -304,7 +303,7 @@ chain  scan input        scan output        clock     flops  inverts
 =====  ================  =================  ========  =====  =======
 
 Each scan flip-flop passes its scan input on from its inverted output, so a
-chain of odd length inverts the pattern. 759 shift edges load every chain.
+chain of odd length inverts the pattern. 758 shift edges load every chain.
 
 In the scan shift mode you hold ``scan_en`` at 1 and run both clocks at
 100 MHz (10 ns). Every scan port then has a budget of 3 ns (30% of the
@@ -313,7 +312,7 @@ hold ``scan_en`` at 0. ``scan_en`` drives its own buffer tree inside the
 block, so it is one load at the pin. Only the functional and the scan shift
 modes are signed off, and capture at speed was not analysed. The project's
 own shift simulation passed all eight chains on the same layout (``make
-own-checks`` with r14).
+own-checks`` with r18).
 
 Power and supplies
 ------------------
@@ -326,19 +325,18 @@ all of its strap shapes at once.
 
 The IR-drop limit is 3% of the 0.7 V supply (21 mV) on each rail, and it is
 shared between the block and your grid, because their drops add. The static
-analysis of r15 at TT gives the block's share, and the rest is yours from the
+analysis of r18 at TT gives the block's share, and the rest is yours from the
 bumps to the block's straps.
 
 =====  ====================  =================
-rail   block's drop (r15)    left to you
+rail   block's drop (r18)    left to you
 =====  ====================  =================
-VDD    2.02% (14.1 mV)       0.98% (6.9 mV)
+VDD    2.02% (14.2 mV)       0.98% (6.8 mV)
 VSS    1.80% (12.6 mV)       1.20% (8.4 mV)
 =====  ====================  =================
 
-Both worst points lie at the macro ``u_regfile.u_ram_st_even.u_macro``.
-The sustained workload draws 91.7 mW at TT in r16 (about 131 mA at
-0.7 V), of which the ten macros draw 79.4 mW and leakage 1.3 mW.
+The sustained workload draws 91.6 mW at TT in r18 (about 131 mA at
+0.7 V), of which the ten macros draw 79.4 mW and leakage 1.34 mW.
 
 Figures on the macro's typical view
 -----------------------------------
@@ -367,21 +365,21 @@ by taking the other folder.
 ========  =========================  ==================================
 revision  rounding of write-back     views made from
 ========  =========================  ==================================
-base      round half up              ``build/flow`` (the r14 layout)
-eco       round half to even         ``build/eco/flow`` (the e4 layout)
+base      round half up              ``build/flow`` (the r18 layout)
+eco       round half to even         ``build/eco/flow`` (the e6 layout)
 ========  =========================  ==================================
 
 =====================================  ====================  ====================
 figure                                 base                  eco
 =====================================  ====================  ====================
-sign-off run and verdict               r16, SIGNOFF PASS     e4, SIGNOFF PASS
-setup slack, functional mode at SS     +57.1 ps              +57.1 ps
-hold slack, worst mode and corner      +7.6 ps (FF)          +7.0 ps (FF)
-``core_clk`` mean arrival at SS        249.8 ps              249.8 ps
-port register spread at SS             12.3 ps               12.3 ps
-power, workload at TT                  91.7 mW               91.7 mW
+sign-off run and verdict               r18, SIGNOFF PASS     e6, SIGNOFF PASS
+setup slack, functional mode at SS     +35.8 ps              +35.8 ps
+hold slack, worst mode and corner      +7.3 ps (FF)          +1.8 ps (FF)
+``core_clk`` mean arrival at SS        254.5 ps              254.5 ps
+port register spread at SS             13.4 ps               13.4 ps
+power, workload at TT                  91.6 mW               91.6 mW
 IR drop, VDD and VSS                   2.02% and 1.80%       2.02% and 1.80%
-placed cells                           36,606                36,650
+placed cells                           36,276                36,320
 =====================================  ====================  ====================
 
 The ECO revision keeps the base's ports, pins, pin order, outline,
@@ -399,8 +397,8 @@ of the base revision, and rounds MAC write-back half up as the base does, so
 it takes the same place in your floorplan and the same abstract serves both.
 Its placement and clock tree are its own, so use its own timing models,
 netlist, parasitics and constraints, from ``build/views/exu_1106/``. The
-figures below come from its sign-off run g7 of release 1.3, which ended in
-SIGNOFF PASS (runs/grade.rst).
+figures below come from its sign-off run g10 of release 1.5, which ended in
+SIGNOFF PASS (runs/grade_eco.rst).
 
 ``cfg_clk`` stays at 50 MHz, scan shift at 100 MHz, and the uncertainty and
 derates are those of the base. The ``core_clk`` port budgets keep their
@@ -423,17 +421,16 @@ registers, and sign-off allows 45.2 ps (5% of the period).
 ======  ==============================  ====================  ========================
 corner  ``core_clk`` mean arrival (ps)  port register spread  ``cfg_clk`` mean arrival
 ======  ==============================  ====================  ========================
-SS      260.5                           17.2 ps               73.5 ps
-TT      190.4                           12.1 ps               52.5 ps
-FF      151.4                           9.3 ps                41.1 ps
+SS      251.4                           13.6 ps               78.2 ps
+TT      183.0                           9.7 ps                55.6 ps
+FF      144.6                           7.9 ps                43.1 ps
 ======  ==============================  ====================  ========================
 
 The sustained workload draws 102.6 mW at TT (about 147 mA at 0.7 V), of
 which the macros draw 89.3 mW, each rated at 2.82 mW at this clock, and
-leakage 1.35 mW with 2.7% of the cells in SLVT. The block's static IR drop
+leakage 1.35 mW with 2.9% of the cells in SLVT. The block's static IR drop
 is 2.27% (15.9 mV) on ``VDD`` and 2.02% (14.2 mV) on ``VSS``, so your grid
 may drop 0.73% (5.1 mV) and 0.98% (6.8 mV) of the 3% that the two share.
-Both worst points lie at the macro ``u_regfile.u_ram_st_even.u_macro``.
 
 The grade's spare cells are planned for the convergent rounding: each
 lane's group holds the gates of that change plus half again, in SLVT, by
@@ -472,9 +469,10 @@ V6, M7, V7, M8, V8, M9  unchanged, with every wire and via
 
 M1 stays as it was because each new V1 cut lands on a cell pin. So an
 approval of the rounding revision costs the ten masks from V1 to M6. Its
-worst setup slack at SS is +41.5 ps and its hold +7.6 ps at FF, both the
-grade's, and its rounding paths keep 47 ps or more at SS. Power and IR drop
-are the grade's to within 0.1 mW and 0.01%.
+worst setup slack at SS is +28.8 ps, on a rounding path, and its hold
++6.5 ps at FF, the grade's (run ge13); its rounding paths keep 19.5 ps or
+more at SS by the flow's extraction. Power and IR drop are the grade's to
+within 0.1 mW and 0.01%.
 
 Compact derivative
 ------------------
@@ -489,8 +487,8 @@ the base. Its outline, pin positions, placement, clock tree and supply
 straps are its own, so it needs its own abstract and place in your
 floorplan, and its own timing models, netlist, parasitics, constraints and
 GDS, from ``build/views/exu_compact/``. The figures below come from its
-sign-off run k6, which ended in SIGNOFF PASS (runs/compact.rst), and the
-same layout was signed off again in the clean rebuilds c5 and c6.
+sign-off run k7 of release 1.5, which ended in SIGNOFF PASS
+(runs/compact.rst).
 
 Its ten macros stand along the south edge in the base's order (pairs s0,
 s1, st, m0, m1 from west to east), with 9 um channels in place of 10 um.
@@ -517,34 +515,32 @@ What differs for a parent, against the base:
 - The supply straps are 14 of each rail on M9, 1.6 um wide and 10.8 um
   apart, from 2.15 um to 76.69 um above the south edge; ``VSS`` starts at
   x = 7.16 um and ``VDD`` at x = 9.76 um.
-- The clock tree is new. ``core_clk`` arrives later at the port registers
-  than on average, by up to 30.3 ps at SS, against 12.3 ps in the base:
-  within the 50.9 ps that sign-off allows, but it is the part of the port
-  budgets that your parent's timing must take from the views, not from the
+- The clock tree is new, and arrives at the registers 17 ps later on
+  average than the base's at SS. The port registers lie within 14.1 ps of
+  the mean at SS (13.4 ps in the base), inside the 50.9 ps that sign-off
+  allows; take the latencies from the derivative's views, not from the
   base's figures.
 - The block's IR drop is higher on ``VDD``, so your grid may drop less.
 
 ======  ==============================  ====================  ========================
 corner  ``core_clk`` mean arrival (ps)  port register spread  ``cfg_clk`` mean arrival
 ======  ==============================  ====================  ========================
-SS      247.5                           30.3 ps               74.3 ps
-TT      180.1                           21.0 ps               53.3 ps
-FF      142.5                           15.3 ps               41.7 ps
+SS      271.9                           14.1 ps               73.9 ps
+TT      197.1                           9.1 ps                52.9 ps
+FF      155.4                           6.3 ps                41.5 ps
 ======  ==============================  ====================  ========================
 
 =====  ====================  =================
-rail   block's drop (k6)     left to you
+rail   block's drop (k7)     left to you
 =====  ====================  =================
 VDD    2.19% (15.3 mV)       0.81% (5.7 mV)
-VSS    1.81% (12.7 mV)       1.19% (8.3 mV)
+VSS    1.82% (12.7 mV)       1.18% (8.3 mV)
 =====  ====================  =================
 
-The worst points lie at the macros ``u_regfile.u_ram_m1_odd.u_macro``
-(``VDD``) and ``u_regfile.u_ram_m0_odd.u_macro`` (``VSS``). The sustained
-workload draws 91.5 mW at TT (about 131 mA at 0.7 V), of which the macros
-draw 79.4 mW and leakage 1.3 mW. The worst setup slack is +48.9 ps at SS in
-the functional mode, and the worst hold slack +5.2 ps at FF, against
-+57.1 ps and +7.6 ps in the base.
+The sustained workload draws 91.7 mW at TT (about 131 mA at 0.7 V), of
+which the macros draw 79.4 mW and leakage 1.34 mW. The worst setup slack is
++53.2 ps at SS in the functional mode, and the worst hold slack +7.6 ps at
+FF, against +35.8 ps and +7.3 ps in the base.
 
 The derivative carries the speed grade's spare plan for the convergent
 rounding (see "1105.92 MHz grade"), with its spares tied off and off the

@@ -185,4 +185,23 @@ c5     ``make signoff`` from a clean checkout  all five layouts bit   `Release b
                                                on all five
 v5     ``make views-exu_compact`` after c5     every view read back   `Hand-off views <views.rst>`_
                                                within 0.1 ps
+q1     the locked testbench's ``cfg_reset``    FAIL before the mend   `Release bars <release.rst>`_
+       run (48 register-port resets in a       (``cfg_rdata`` 0 with
+       read), before and after the mend        ``cfg_ack``), PASS
+                                               after it
+r17,   the base and its ECO revision on the    every check passed     `Release bars <release.rst>`_
+e5     mended RTL                              but ``record``; the
+                                               core came one site
+                                               wider, so the grade's
+                                               ``frozen`` failed
+g8,    the grade and its ECO revision on the   ge12: rounding path    `Grade ECO <grade_eco.rst>`_
+ge12   mended RTL                              -13.2 ps (flow)
+g9     the rounding budget in placement and    14 gates without a     `Grade ECO <grade_eco.rst>`_
+       repair                                  spare
+g10,   the budget in setup repair only; the    SIGNOFF PASS on both,  `Grade ECO <grade_eco.rst>`_
+ge13   router's second pass                    recorded
+r18,   the base with its released core, its    SIGNOFF PASS on all    `Release bars <release.rst>`_
+e6,    ECO revision and the derivative,        three, recorded
+k7     ``--record``
+t3     ``make grade-eco-trace`` on ge13        equal edge for edge    `Grade ECO <grade_eco.rst>`_
 =====  ======================================  =====================  ==============================================

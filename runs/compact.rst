@@ -177,12 +177,46 @@ are clocked through their own clock gates, and the capture arrives 26 ps
 after the launch, which the 37 ps clock-to-output nearly spends. Hold
 repair after routing keeps 5 ps, as in the base.
 
+Release 1.5 (run k7)
+--------------------
+
+The derivative was laid out again with k6's settings on the mended register
+port (the base's netlist of commit d071018, 29,065 cells) and signed off
+with ``--record`` (k7, SIGNOFF PASS, 29 checks; own checks 4 of 4;
+floorplan check 10 of 10). Its outline, macro row, pins and supply straps
+follow from the same settings as k6.
+
+=====================================  ===================  ===================
+figure                                 k6 (release 1.4)     k7 (release 1.5)
+=====================================  ===================  ===================
+setup slack, func / shift at SS        +48.9 / +436.1 ps    +53.2 / +424.7 ps
+hold slack, worst, at SS / TT / FF     +16.2 / +12.0 /      +21.4 / +13.0 /
+                                       +5.2 ps              +7.6 ps
+port registers from the mean at SS     30.3 ps              14.1 ps
+(sign-off)
+``core_clk`` mean arrival at SS        247.5 ps             271.9 ps
+placed cells, routed utilization       36,479, 69.6%        36,507, 69.7%
+power, workload at TT                  91.5 mW              91.7 mW
+IR drop, VDD and VSS                   2.19% and 1.81%      2.19% and 1.82%
+wire length                            397,678 um           415,053 um
+=====================================  ===================  ===================
+
+The worst setup path at SS is now the register port's MAC operation
+counter (``macops_q[1]`` to ``macops_q[30]``, +53.2 ps), and the worst hold
+path at FF a shift of the load queue between two entries of bank 0
+(``g_entry[3]`` to ``g_entry[4]``, ``entry_data_q[62]``, +7.6 ps). The
+spare count passes (``make compact-eco-count``): every gate of the patch
+finds a spare within 18.6 um, one NOR2 of lane 0 in the register port's
+group, and the budgets from the bits to the read loads are 117.8 to 153.7
+ps at SS, lane 3 the least.
+
 What was not done
 -----------------
 
 - The derivative's rounding revision is not built. Its spare count passes
-  (``make compact-eco-count``), but lane 2's budget (102 ps for set 0) is
-  at the low end of what the grade's SLVT decisions took with their wires
-  (93 to 106 ps), so that revision may miss setup in lane 2.
-- The port-register spread at SS is 30.3 ps: within the sign-off's window
-  (5% of the period, 50.9 ps) but not within 30 ps of the mean.
+  on k7, but its budgets (117.8 ps in lane 3 at the least) hold no reserve
+  in repair, as the grade's now do, and the wired decision took 76 to
+  100 ps from the grade's rounding paths (ge12), so that revision may have
+  little room in lane 3.
+- The port-register spread at SS was 30.3 ps on k6, within the sign-off's
+  window but not within 30 ps of the mean; on k7 it is 14.1 ps.

@@ -7,9 +7,64 @@ revision) into the grade's routed layout, as a change in metal on the spare
 cells that the grade holds for it. Every cell of the grade keeps its master,
 place and orientation, fill and taps included. Release 1.3 builds it on the
 grade laid out again with spares planned for this change (run g7, see the
-grade's record and the spare plan in the specification). Release 1.2's
-revision, on the earlier spares, added 98 cells. It stays below as the run
-that showed the shortfall.
+grade's record and the spare plan in the specification), and release 1.5
+builds it again on the grade laid out on the mended register port (run
+g10, below). Release 1.2's revision, on the earlier spares, added 98 cells.
+It stays below as the run that showed the shortfall.
+
+Release 1.5: the revision on the grade of the mended register port
+------------------------------------------------------------------
+
+The register port's read-data holding register lost its reset (commit
+d071018), so the grade and its revision were laid out again with the flow of
+release 1.4 and the same spares. Slack is from the flow's extraction unless
+marked, and the budget is the one defined below under "Count".
+
+=====  ==================================  ===============================  ================================
+run    change                              result                           cause and next step
+=====  ==================================  ===============================  ================================
+g8     the grade on the mended RTL         flow +67.7 ps setup; budgets     --
+                                           of the read loads 106.6 to
+                                           146.2 ps (lane 2: 106.6)
+ge12   the stage of ge11 on g8             router: 6 violations left on     end-of-line spacing on M2 where
+                                           changed nets; rounding paths     two changed nets meet at the
+                                           +28.0 / +16.1 / -13.2 / -1.6     pins of one AO21 spare (lanes 0
+                                           ps, losses of 76 to 100 ps       and 1), walled in by held
+                                                                            wiring; the budgets are 40 ps
+                                                                            short of g7's 148 to 170 ps
+g9     g8 with the budget held at 125 ps   budgets 155.8 to 177.0 ps; the   timing-driven placement drew
+       (the largest loss and 25 ps) in     assignment stopped: 14 gates of  lane 2's read loads 42 um from
+       placement and setup repair          lane 2 without a spare within    their bits, so the group, a
+                                           20 um                            quarter of the way, is out of
+                                                                            reach of the last levels
+g10    the budget in setup repair only     budgets 142.6 to 179.6 ps; all   --
+       (after the tree and after global    120 gates within 20 um;
+       routing), placement as g8           sign-off +44.3 ps setup, +6.5
+                                           ps hold
+ge13   the stage on g10; where the router  pass 1: 5 violations, 15 held    SIGNOFF PASS, 30 checks;
+       leaves violations on changed nets,  nets within 0.4 um; pass 2: 279  rounding paths +51.5 / +71.7 /
+       the held nets within 0.4 um of      nets, 0 violations; 0 cells      +19.5 / +35.0 ps (flow)
+       them are routed again (at most      added, 120 spares
+       three passes)
+=====  ==================================  ===============================  ================================
+
+Rounding paths of g10 and ge13 (``make grade-eco-report``, the flow's
+extraction, setup at SS and hold at FF):
+
+====  ==============  ==============  ============  ============
+lane  setup, grade    setup, ECO      hold, grade   hold, ECO
+====  ==============  ==============  ============  ============
+0     +81.7 ps        +51.5 ps        +61.2 ps      +82.2 ps
+1     +136.2 ps       +71.7 ps        +41.0 ps      +61.0 ps
+2     +95.0 ps        +19.5 ps        +66.5 ps      +86.5 ps
+3     +97.4 ps        +35.0 ps        +64.0 ps      +78.5 ps
+====  ==============  ==============  ============  ============
+
+ge13 routes 279 nets: the 264 whose pins changed and 15 held nets that lay
+within 0.4 um of the first pass's violations. The sign-off counts 277 nets
+rerouted. Every other wire is held as in ge11. The release 1.3 rule that
+only the changed nets are routed no longer holds for these 15 nets; they
+stay on the same layers (the frozen check lists the layers kept).
 
 Metal-only revision (release 1.3)
 ---------------------------------

@@ -198,3 +198,51 @@ In the clean checkout the ``lock`` check found no locked copy of the limits
 beside the checkout and reported not applicable; b7 ran in the working tree
 and compared the lock and passed it. b7 found nothing open, and the
 derivative has no pending list.
+
+
+Release 1.5
+-----------
+
+Release 1.5 mends the register port (commit d071018) and lays out all five
+configurations again on the mended RTL.
+
+=====  ==================================================  ==========================================
+run    command                                             result
+=====  ==================================================  ==========================================
+q1     ``signoff run signoff/exu.toml --only bench``       on commit 6efc3e9 (locked testbench, RTL
+       with the locked testbench                           before the mend): FAIL, run
+                                                           ``cfg_reset``: "cfg_rdata 00000000 with
+                                                           cfg_ack for a read of ID cut by a
+                                                           register-port reset"; on d071018: PASS,
+                                                           15 of 15 runs, coverage and mutants as
+                                                           before (29 of 30, 19 of 20)
+r17,   ``make signoff`` on the flow of release 1.4         every check passed but ``record`` (setup
+e5,                                                        +23.4 ps against the recorded +57.1 ps);
+g8,                                                        the base's core came one site wider
+ge12                                                       (164.538 um) from the new netlist, so the
+                                                           grade's ``frozen`` failed on 285 pins and
+                                                           the outline; ge12 stopped in routing
+                                                           (runs/grade_eco.rst)
+r18    ``signoff run signoff/exu.toml --record``           SIGNOFF PASS, 28 checks, ``lock``
+                                                           compared
+e6     ``signoff run signoff/exu_eco.toml --record``       SIGNOFF PASS, 29 checks
+g10    ``signoff run signoff/exu_1106.toml --record``      SIGNOFF PASS, 29 checks
+ge13   ``signoff run signoff/exu_1106_eco.toml --record``  SIGNOFF PASS, 29 checks
+t3     ``make grade-eco-trace``                            equal edge for edge, 2,728 lines from edge
+                                                           90
+k7     ``signoff run signoff/exu_compact.toml --record``   SIGNOFF PASS, 29 checks; floorplan check
+                                                           10 of 10
+=====  ==================================================  ==========================================
+
+The recorded runs used the flow of commit 0867034, and each was followed
+by the project's own checks (4 of 4 on each layout) and, for the
+derivative, its floorplan check. The layouts of g10, ge13 and k7 are the
+same files (SHA-256 of ``final.def``: ``4f47e411...``, ``7472838a...`` and
+``b20896be...``) before and after the base's core was fixed, as the grade's
+and the derivative's settings give their own cores. r18's ``final.def`` is
+``404dffce...`` and e6's ``d5ffbbb9...``.
+
+A first attempt to build the layouts side by side with ``make -j3 all``
+stopped: the makefiles are not written for parallel jobs (two jobs
+synthesized the grade at once, and one rule found no rule for an ``.odb``
+that another rule writes). ``make`` runs its stages one at a time.

@@ -15,7 +15,7 @@ in a compact derivative, `exu_compact`, the base in a die 15% smaller.
 
 ## Targets and results
 
-This is release 1.4 of the block. Release 1.0 comes in two revisions with
+This is release 1.5 of the block. Release 1.0 comes in two revisions with
 the same ports, pipeline and floorplan: the base, which rounds MAC
 write-back half up, and the convergent-rounding ECO revision, which rounds
 half to even and is built from the base's routed database by a scripted
@@ -28,80 +28,84 @@ as a metal-only ECO on them. Release 1.4 adds the compact derivative
 983.04 MHz in a die of 12,466 um2 (158.112 x 78.84 um), 15.0% below the
 base's, because the block is instanced sixteen times in the parent.
 
+Release 1.5 mends the register port: its read-data holding register has no
+reset any more, so a read that a `cfg_rst_n` assertion cuts after the core
+has served it is acknowledged with the data read, never with zero (design
+review, case R5; the `cfg_reset` run of the testbench). All five
+configurations are laid out again on the mended RTL and signed off: the
+base (r18), its ECO revision (e6), the grade (g10), its metal-only revision
+(ge13) and the derivative (k7). Every configuration keeps its outline, pins
+and pin order. The grade's setup repair now holds the time that its
+pending rounding change needs, and the grade ECO's router routes again the
+held nets beside a violation that it cannot clear (runs/grade_eco.rst).
+
 The derivative departs from the specification's 50% starting utilization
 by design: no outline within its 12,500 um2 can keep it, and it starts at
 59.3% (the derivation is in the specification, "Floorplan of the compact
 derivative"). The base keeps the 50% start and its outline.
 
 The layouts of releases 1.1 and 1.2 (grade g3 and its all-layer ECO
-revision ge7) rebuild from commit b220b7d. `make` builds the base (r16),
-its ECO revision (e4), the grade (g7), its metal-only revision (ge11) and
-the derivative (k6).
+revision ge7) rebuild from commit b220b7d, and those of release 1.4 (r16,
+e4, g7, ge11 and k6, on the register port before the mend) from commit
+c4594b5. `make` builds the base (r18), its ECO revision (e6), the grade
+(g10), its metal-only revision (ge13) and the derivative (k7).
 
-The base figures are from the whole sign-off run r16 and the ECO figures
-from e4 (see runs/). Both ended in SIGNOFF PASS, on the RTL of commit
-c7fc351, the layout flow of commit 647a24c, the testbench of commit 9d0a3c0
-and the ECO of commit 1c0ec03, and are recorded in commit 76639e7. The
-release bars (`--release`) passed on both revisions in runs b1 and b2 on the
-same layouts.
+The figures of all five are from their whole sign-off runs r18, e6, g10,
+ge13 and k7, each of which ended in SIGNOFF PASS with `--record` on the
+flow of commit 0867034 and the RTL and testbench of commit d071018, and are
+recorded in the commit that follows the flow (runs/release.rst). A
+clean rebuild of these layouts by `make signoff` from a clean checkout had
+not run at that commit.
 
-`make signoff` from a clean checkout of commit c4594b5 (run c5) rebuilt all
-five layouts bit for bit: the base and the ECO revision with the same
-`final.def` as r16 and e4, the grade and its ECO revision with the same as
-g7 and ge11, and the derivative with the same as k6. It gave SIGNOFF PASS on
-all five (28, 29, 29, 29 and 29 checks), passed the project's own checks 4
-of 4 on each layout and the derivative's floorplan check, and compared the
-grade ECO's workload trace, in 71 minutes. In that checkout the `lock`
-check had no locked copy of the limits to compare with and reported not
-applicable; the runs in the working tree (b7 among them) passed it. The
-commits after c4594b5 change documents and records only (the tree of the
-release equals it in every other file). `make views` read back every view
-of all four earlier configurations within 0.1 ps of the sign-off (run v4),
-and the derivative's in run v5 (runs/release.rst and runs/views.rst).
-
-| target | specification | base (r16) | ECO revision (e4) |
+| target | specification | base (r18) | ECO revision (e6) |
 |---|---|---|---|
 | core_clk period at SS | 1.01725 ns | met | met |
-| setup slack, func / shift at SS | >= 0 | +57.1 ps / +380.8 ps | +57.1 ps / +380.8 ps |
-| setup slack, func at TT / FF | >= 0 | +326.9 ps / +360.3 ps | +327.4 ps / +360.0 ps |
-| hold slack, worst mode, at SS / TT / FF | >= 0 | +17.4 / +11.9 / +7.6 ps | +17.4 / +12.0 / +7.0 ps |
-| port-register clock skew | within 30 ps of the mean | 12.3 ps | 12.3 ps |
-| clock latency and skew of core_clk at SS | | 250 ps, 33 ps | 250 ps, 33 ps |
-| cells | at most 1.5 times the planned 60,000 | 29,029 synthesized, 36,606 placed | 29,113 synthesized, 36,650 placed |
-| die area | at most 14,700 um2 | 14,671 um2 (168.75 x 86.94 um) | the same outline |
-| cell area, utilization | 50% at start | 5,566 um2, 58.9% | 5,571 um2, 59.0% |
-| SLVT share of cells (own check) | at most 28% | 0.9% | 0.9% |
-| ECO cells added plus moved | at most 1% of 36,606 (366) | | 44 added, 0 moved |
+| setup slack, func / shift at SS | >= 0 | +35.8 ps / +458.6 ps | +35.8 ps / +458.6 ps |
+| setup slack, func at TT / FF | >= 0 | +323.8 ps / +356.4 ps | +323.8 ps / +356.0 ps |
+| hold slack, worst mode, at SS / TT / FF | >= 0 | +18.3 / +13.2 / +7.3 ps | +13.1 / +6.5 / +1.8 ps |
+| port-register clock skew | within 30 ps of the mean | 13.4 ps | 13.4 ps |
+| clock latency and skew of core_clk at SS | | 255 ps, 33 ps | 255 ps, 33 ps |
+| cells | at most 1.5 times the planned 60,000 | 29,065 synthesized, 36,276 placed | 29,157 synthesized, 36,320 placed |
+| die area | at most 14,700 um2 | 14,671 um2 (168.75 x 86.94 um), the release 1.0 outline | the same outline |
+| cell area, utilization | 50% at start | 5,530 um2, 58.7% | 5,535 um2, 58.7% |
+| SLVT share of cells (own check) | at most 28% | 0.5% | 0.6% |
+| ECO cells added plus moved | at most 1% of 36,276 (362) | | 44 added, 0 moved |
 | MACs per cycle (workload) | at least 7.9 | 8.0 | 8.0 |
 | shift/branch ops per cycle (workload) | at least 0.98 | 1.0 | 1.0 |
-| power, workload at TT | | 91.7 mW (macros 79.4 mW) | 91.7 mW (macros 79.4 mW) |
+| power, workload at TT | | 91.6 mW (macros 79.4 mW) | 91.6 mW (macros 79.4 mW) |
 | static IR drop per rail | at most 3% | 2.02% VDD, 1.80% VSS | 2.02% VDD, 1.80% VSS |
 | DRC, LVS, routing | clean | 0 violations, LVS pass | 0 violations, LVS pass |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 19 of 20 | 100%; 29 of 30 and 19 of 20 |
 | signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 |
 
-The grade's figures are from its whole sign-off run g7 (runs/grade.rst),
-which ended in SIGNOFF PASS and is recorded in commit 356bbb5, on the same
-RTL and testbench, the layout flow and settings of commit 9b23705 and the
-grade's limits (`signoff/exu_1106.limits.toml`). Its `frozen` check holds
-the ports, pins, pin order and outline to the base's routed layout. The
-release bars passed on the same layout (run b5).
+The base's worst setup path at SS is now the register port's 32-bit stall
+counter (+35.8 ps; +23.4 ps on r17, whose core was one site wider). The ECO
+revision's worst hold at FF, +1.8 ps, is a scan shift path from lane 1's
+accumulator half bit into `u_mac_slot.held_sum[126]`; it is met, but with
+less room than the 4 to 6 ps by which a parent's flat timing can read hold
+worse (see Open).
 
-| target | specification, grade | grade exu_1106 (g7) |
+The grade's figures are from its whole sign-off run g10 (runs/grade.rst and
+runs/grade_eco.rst), on the grade's limits
+(`signoff/exu_1106.limits.toml`). Its `frozen` check holds the ports, pins,
+pin order and outline to the base's routed layout.
+
+| target | specification, grade | grade exu_1106 (g10) |
 |---|---|---|
 | core_clk period at SS | 0.90422 ns | met |
 | port budgets, ops / loads / stall and store / branch | 365 / 454 / 409 / 498 ps | met |
-| setup slack, func / shift at SS | >= 0 | +41.5 ps / +340.7 ps |
-| setup slack, func at TT / FF | >= 0 | +262.5 ps / +299.9 ps |
-| hold slack, worst mode, at SS / TT / FF | >= 0 | +21.3 / +13.0 / +7.6 ps |
-| port-register clock skew | within 30 ps of the mean | 17.2 ps (sign-off allows 45.2 ps, 5% of the period) |
-| clock latency and skew of core_clk at SS | | 260 ps, 30 ps |
+| setup slack, func / shift at SS | >= 0 | +44.3 ps / +313.8 ps |
+| setup slack, func at TT / FF | >= 0 | +277.7 ps / +311.2 ps |
+| hold slack, worst mode, at SS / TT / FF | >= 0 | +23.3 / +13.8 / +6.5 ps |
+| port-register clock skew | within 30 ps of the mean | 13.6 ps (sign-off allows 45.2 ps, 5% of the period) |
+| clock latency and skew of core_clk at SS | | 251 ps, 30 ps |
 | ports, pins, pin order, outline | the base's | kept (`frozen`) |
 | die area | at most 14,700 um2 | 14,671 um2, the base's outline |
-| cells | at most 1.5 times the planned 60,000 | 29,273 synthesized, 37,081 placed |
-| cell area, utilization | | 5,594 um2, 59.1% |
-| SLVT share of cells (own check) | at most 28% | 2.7% |
+| cells | at most 1.5 times the planned 60,000 | 29,197 synthesized, 36,962 placed |
+| cell area, utilization | | 5,590 um2, 59.1% |
+| SLVT share of cells (own check) | at most 28% | 2.9% |
 | spares for the rounding change (count) | every function and the joins, in each lane's own group | 45 gates a lane for 30, 55 joins for 34 |
+| time budget of the rounding decision at SS (flow) | 125 ps held in setup repair | 142.6 to 179.6 ps |
 | MACs and shift/branch ops per cycle | at least 7.9 and 0.98 | 8.0 and 1.0 |
 | power, workload at TT | | 102.6 mW (macros 89.3 mW, leakage 1.35 mW) |
 | static IR drop per rail | at most 3% | 2.27% VDD, 2.02% VSS |
@@ -109,63 +113,59 @@ release bars passed on the same layout (run b5).
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 29 of 30 and 19 of 20 |
 | signal routing layers | M1 to M7 | M2 to M7 |
 
-The grade's ECO revision's figures are from its whole sign-off run ge11
-(runs/grade_eco.rst), recorded in commit 356bbb5, on the flow of commit
-b8291ce. It ended in SIGNOFF PASS, and the release bars passed on the same
-layout (run b6). Its `frozen` check holds the ports, pins, pin order,
+The grade's ECO revision's figures are from its whole sign-off run ge13
+(runs/grade_eco.rst). Its `frozen` check holds the ports, pins, pin order,
 outline and clock tree to the grade's routed layout, keeps its base layers
 (every cell, fill and taps included, with its master, place and
 orientation) and shows which layers kept their wires and vias.
 
-| target | specification, grade | grade ECO revision exu_1106_eco (ge11) |
+| target | specification, grade | grade ECO revision exu_1106_eco (ge13) |
 |---|---|---|
 | core_clk period at SS | 0.90422 ns | met |
-| setup slack, func / shift at SS | >= 0 | +41.5 ps / +340.7 ps |
-| setup slack, func at TT / FF | >= 0 | +263.0 ps / +300.3 ps |
-| hold slack, worst mode, at SS / TT / FF | >= 0 | +21.4 / +13.0 / +7.6 ps |
-| rounding paths, worst setup at SS, lanes 0 to 3 (flow) | >= 0 | +59.6 / +47.1 / +56.3 / +55.4 ps (grade: +75.8 / +67.4 / +67.4 / +111.3) |
+| setup slack, func / shift at SS | >= 0 | +28.8 ps / +313.8 ps |
+| setup slack, func at TT / FF | >= 0 | +265.3 ps / +310.9 ps |
+| hold slack, worst mode, at SS / TT / FF | >= 0 | +23.3 / +13.8 / +6.5 ps |
+| rounding paths, worst setup at SS, lanes 0 to 3 (flow) | >= 0 | +51.5 / +71.7 / +19.5 / +35.0 ps (grade: +81.7 / +136.2 / +95.0 / +97.4) |
 | base layers (`frozen`), metal-only | every cell kept, fill and taps too | kept: 120 spare gates wired in metal |
 | cells added, removed, resized or moved (goal) | 0 | 0, 0, 0, 0 |
-| ECO cells added plus moved | at most 1% of 37,081 (370) | 0 |
+| ECO cells added plus moved | at most 1% of 36,962 (369) | 0 |
 | layers left as they were (`frozen`) | | V6, M7, V7, M8, V8, M9 |
 | masks changed (GDS compared layer by layer) | metal and vias only | V1 to V5 and M2 to M6; M1 and every base layer unchanged |
 | ports, pins, pin order, outline, clock tree | the grade's | kept (`frozen`) |
-| nets routed again | only those that changed | 264, every other wire held |
+| nets routed again | the changed ones | 279: the 264 changed and 15 held nets beside the first pass's violations (sign-off counts 277 rerouted); every other wire held |
 | equivalence to the patched RTL and its synthesis | proved | `equiv` and `rtl` pass |
-| workload trace against the 983.04 MHz ECO revision's netlist | equal | equal edge for edge (run t2) |
-| power, workload at TT | | 102.7 mW |
+| workload trace against the 983.04 MHz ECO revision's netlist | equal | equal edge for edge (run t3) |
+| power, workload at TT | | 102.6 mW |
 | static IR drop per rail | at most 3% | 2.27% VDD, 2.02% VSS |
-| DRC, LVS, routing | clean | 0 violations in 26 draws, which reached all 21 windows of changed wiring; LVS pass |
+| DRC, LVS, routing | clean | 0 violations in the sign-off's own draw; LVS pass |
 | own checks | | 4 of 4 |
 
-The derivative's figures are from its whole sign-off run k6
-(runs/compact.rst), which ended in SIGNOFF PASS and is recorded in commit
-0bb7fa4, on the layout flow and settings of commit 40722eb and the
-derivative's limits (`signoff/exu_compact.limits.toml`: the base's, with
-the die at most 12,500 um2). Its `frozen` check holds the ports and pin
-order to the base's routed layout. The release bars on the same layout are
-run b7.
+The derivative's figures are from its whole sign-off run k7
+(runs/compact.rst), on the derivative's limits
+(`signoff/exu_compact.limits.toml`: the base's, with the die at most
+12,500 um2). Its `frozen` check holds the ports and pin order to the base's
+routed layout.
 
 ![Placement of exu_compact at the scale of the base's picture, spare groups framed](doc/exu_compact_layout.png)
 
-| target | specification, derivative | base (r16) | derivative exu_compact (k6) |
+| target | specification, derivative | base (r18) | derivative exu_compact (k7) |
 |---|---|---|---|
 | die area | at most 12,500 um2, 1.9 to 2.1 to 1 | 14,671 um2 (168.75 x 86.94 um) | 12,466 um2 (158.112 x 78.84 um), 2.01 to 1 |
-| core, utilization at the start / routed | the derivative's own start (59.3%) | 13,585 um2, 50.0% / 58.9% | 11,461 um2, 59.3% / 69.6% |
+| core, utilization at the start / routed | the derivative's own start (59.3%) | 13,585 um2, 50.0% / 58.7% | 11,461 um2, 59.3% / 69.7% |
 | core_clk period at SS | 1.01725 ns | met | met |
-| setup slack, func / shift at SS | >= 0 | +57.1 ps / +380.8 ps | +48.9 ps / +436.1 ps |
-| setup slack, func at TT / FF | >= 0 | +326.9 ps / +360.3 ps | +317.1 ps / +351.9 ps |
-| hold slack, worst mode, at SS / TT / FF | >= 0 | +17.4 / +11.9 / +7.6 ps | +16.2 / +12.0 / +5.2 ps |
-| port-register clock spread at SS | 5% of the period (50.9 ps) or 30 ps | 12.3 ps | 30.3 ps |
-| clock latency and skew of core_clk at SS | | 250 ps, 33 ps | 247 ps, 42 ps |
+| setup slack, func / shift at SS | >= 0 | +35.8 ps / +458.6 ps | +53.2 ps / +424.7 ps |
+| setup slack, func at TT / FF | >= 0 | +323.8 ps / +356.4 ps | +321.9 ps / +351.4 ps |
+| hold slack, worst mode, at SS / TT / FF | >= 0 | +18.3 / +13.2 / +7.3 ps | +21.4 / +13.0 / +7.6 ps |
+| port-register clock skew at SS (sign-off) | 5% of the period (50.9 ps) or 30 ps | 13.4 ps | 14.1 ps |
+| clock latency and skew of core_clk at SS | | 255 ps, 33 ps | 272 ps, 35 ps |
 | ports and pin order | the base's | | kept (`frozen`) |
 | macro channels | | 10 um | 9 um |
-| cells | at most 1.5 times the planned 60,000 | 29,029 synthesized, 36,606 placed | the same netlist, 36,479 placed |
-| SLVT share of cells (own check) | at most 28% | 0.9% | 1.0% |
-| spares for the rounding change (count) | every gate of the patch finds one | | 120 of 120 within 20 um, each in its lane's group |
+| cells | at most 1.5 times the planned 60,000 | 29,065 synthesized, 36,276 placed | the same netlist, 36,507 placed |
+| SLVT share of cells (own check) | at most 28% | 0.5% | 1.2% |
+| spares for the rounding change (count) | every gate of the patch finds one | | 120 of 120 within 18.6 um, all but one in its lane's group (one NOR2 of lane 0 in the register port's group) |
 | MACs and shift/branch ops per cycle | at least 7.9 and 0.98 | 8.0 and 1.0 | 8.0 and 1.0 |
-| power, workload at TT | | 91.7 mW | 91.5 mW |
-| static IR drop per rail | at most 3% | 2.02% VDD, 1.80% VSS | 2.19% VDD, 1.81% VSS |
+| power, workload at TT | | 91.6 mW | 91.7 mW |
+| static IR drop per rail | at most 3% | 2.02% VDD, 1.80% VSS | 2.19% VDD, 1.82% VSS |
 | DRC, LVS, routing | clean | 0 violations, LVS pass | 0 violations, LVS pass |
 | signal routing layers | M2 to M7 | M2 to M7 | M2 to M7 |
 | own checks | | 4 of 4 | 4 of 4 |
@@ -226,10 +226,42 @@ read from `$FLOW_HOME/platforms/asap7` at run time.
 
 ## Status
 
-The RTL is frozen (see the north-edge bit order in the interface
-description), and all five configurations are signed off. Closed in release
-1.4 (figures from k6, b7, c5, v5 and the DRC draws; commits 1c11c81 to
-c4594b5 for the flow, records after it):
+The RTL is frozen apart from the register-port mend of release 1.5 (see
+the north-edge bit order in the interface description), and all five
+configurations are signed off on it. Closed in release 1.5 (figures from
+r18, e6, g10, ge13 and k7; RTL and testbench of commit d071018, flow of
+commit 0867034):
+
+- A register-port read that a `cfg_rst_n` assertion cut after the core had
+  served it, about 35 ns of each read, was acknowledged with
+  `cfg_rdata` = 0: the handshake reset cleared the read-data holding
+  register before the `cfg_clk` side's own reset acted. That register now
+  has no reset and changes only at a core access. The testbench's
+  `cfg_reset` run resets the register port at 48 points of a read of ID and
+  failed on the earlier RTL (run q1); it passes on the RTL and, through the
+  sign-off's gate-level runs, on every configuration's synthesized and
+  final netlist. The crossing entry of the register and the specification
+  say what the RTL now does.
+- All five configurations are laid out again on the mended RTL and signed
+  off with `--record`: r18, e6, g10, ge13 and k7 (SIGNOFF PASS, 28, 29, 29,
+  30 and 29 checks), own checks 4 of 4 on each, the grade ECO's workload
+  trace equal to the 983.04 MHz ECO revision's (t3).
+- The base keeps its released core (164.43 x 82.62 um). The mended netlist
+  had sized it one site wider (r17), which moved 285 pins and failed the
+  grade's `frozen` check; the size is now set.
+- The grade's setup repair holds the paths through the rounding decision's
+  eight read loads 125 ps below the period. Without it the grade's
+  revision missed by 13.2 ps at the flow's timing (ge12); with it every
+  rounding path keeps 19.5 ps or more (ge13).
+- The grade ECO's router left end-of-line violations between two changed
+  nets at one spare's pins; the held nets within 0.4 um of such a violation
+  are now routed again in a second pass (15 nets in ge13).
+- The derivative's port registers now lie within 15.8 ps of the clock mean
+  at SS (sign-off: 14.1 ps), inside 30 ps, and its hold at FF is +7.6 ps;
+  both were open in release 1.4 (30.3 ps and +5.2 ps on k6).
+
+Closed in release 1.4 (figures from k6, b7, c5, v5 and the DRC draws;
+commits 1c11c81 to c4594b5 for the flow, records after it):
 
 - The compact derivative `exu_compact` is signed off (k6, SIGNOFF PASS, 29
   checks; release bars b7, 30 checks, lock compared) in a die of
@@ -326,27 +358,39 @@ Closed in release 1.0:
 
 Open or not done:
 
-- The derivative's rounding revision is not built. Its spare count passes,
-  but lane 2's budget (102 ps for set 0) is at the low end of what the
-  grade's SLVT decisions took with their wires (93 to 106 ps), so that
-  revision may miss setup in lane 2.
-- The derivative's port registers lie up to 30.3 ps from the clock mean at
-  SS (21.0 at TT, 15.3 at FF), against 12.3 ps in the base: within the
-  sign-off's window (5% of the period, 50.9 ps), but not within 30 ps. The
-  project's own clock check reports this window and does not fail on it;
-  the sign-off's `clocks` check judges it. Bounding the tree builder's skew
-  (`-max_skew 15`) did not change it.
-- The derivative's hold slack at FF is +5.2 ps, 2.4 ps below the base's,
-  on a scan shift path between two entries of one register bank.
+- The derivative's rounding revision is not built. Its spare count passes
+  (`make compact-eco-count` on k7), and its budgets from the bits to the
+  read loads are 117.8 to 153.7 ps at SS (lane 3 least), against the 76 to
+  100 ps that the wired decision took from the grade's rounding paths in
+  ge12. The derivative's repair holds no rounding budget, so that revision
+  may have little room in lane 3.
+- The ECO revision's worst hold at FF is +1.8 ps (e6), on a scan shift path
+  from lane 1's accumulator half bit into `u_mac_slot.held_sum[126]`. It is
+  met, but a parent's flat timing can read hold inside a block 4 to 6 ps
+  worse, so a parent that times it flat may see it miss. No hold repair was
+  run on the ECO revision.
+- The grade's rounding revision routes 15 held nets again besides the 264
+  that changed (ge13), so the rule of release 1.3 that only changed nets are
+  routed holds no longer. They lie within 0.4 um of two spares' pins.
+- Two gates of lane 0 take spares of lane 1's group (18.0 and 18.3 um away);
+  every lane group keeps 17 to 21 free gates for later changes (ge13).
 - Repeated code: the patch's port mapping stands in both the 1.0 ECO and
   the shared spare assignment, and the supply grid's removal in three
   picture scripts. A change that shared them was taken back (1bf2bbe),
   because no clean rebuild on it fitted the session.
+- The DRC draws beyond the sign-off's own (the d-series) ran on the layouts
+  of releases 1.0 to 1.4. Each layout of release 1.5 has had only its
+  sign-off run's draw of 36 of the die's windows; further draws, and the
+  draws of every window of the grade ECO's changed wiring, were not run.
+- `make views` was not run on the layouts of release 1.5, so the view
+  figures in the integration notes (the read-back within 0.1 ps, the flow
+  SPEF's offset) are those of v4 and v5 on the release 1.4 layouts.
+- The wiring figures of the grade's ECO (fresh global routes, congestion
+  maps) and the grade's path classes were made on g7 and ge11 and not
+  repeated on g10 and ge13.
 
-- One gate of lane 3 takes a spare of lane 2's group (13.4 um away); every
-  lane group keeps 18 to 20 free gates for later changes.
-- A fresh global route of the grade's ECO revision gave less overflow (758
-  entries) than one of the grade (840), though only 264 of 39,169 nets
+- A fresh global route of the grade's ECO revision ge11 gave less overflow
+  (758 entries) than one of g7 (840), though only 264 of 39,169 nets
   differ, so these fresh routes vary by more than the change; neither is the
   routing that the layouts carry.
 - Release 1.2's all-layer revision (ge7, 98 cells added) is no longer built
@@ -355,8 +399,8 @@ Open or not done:
   draws others. After 40 draws of each 1.0 layout, six windows of each
   (0,0 1,0 3,0 15,1 0,8 16,8, as column,row) were never checked by the
   sign-off's DRC: the die's corners and the macro row. After 40 draws,
-  ten windows of the grade g7 and four of the derivative were never drawn.
-  A draw cannot be pointed at a window (runs/drc.rst).
+  ten windows of the grade g7 and four of the derivative k6 were never
+  drawn. A draw cannot be pointed at a window (runs/drc.rst).
 - Two mutants survive the bench in every configuration (runs/mutants.rst).
   Mutant 23, a MAC write at edge 8 that an adder result no longer cancels,
   can only show under a program that breaks program rule 2; a property
@@ -367,19 +411,20 @@ Open or not done:
   equivalence check gave no answer in four setups, so it stays listed
   without a proof.
 - The handed-off `exu.spef` is the layout flow's extraction. Timed on it,
-  the worst setup slack at SS reads up to 13.6 ps below the sign-off's,
-  which extracts the layout itself (runs/views.rst).
+  the worst setup slack at SS read up to 13.6 ps below the sign-off's on
+  the release 1.4 layouts, which the sign-off extracts itself
+  (runs/views.rst).
 - Leakage recovery by an RVT swap after routing is not done (leakage is
-  1.3 mW of 91.7 mW in the base and 1.35 mW of 102.6 mW in the grade).
+  1.34 mW of 91.6 mW in the base and 1.35 mW of 102.6 mW in the grade).
 - The 1.0 layouts keep their spares in the rounding ECO room. The ECO of
   release 1.0 used no spare cell, because none of a needed function lay
   within 20 um of its new cells.
-- Every class of the grade between registers loses 40 to 60 ps to the
-  clock after the tree, most of it the 5% derate on about 260 ps of
+- Every class of the grade between registers lost 40 to 60 ps to the
+  clock after the tree on g7, most of it the 5% derate on about 260 ps of
   insertion delay. The clock tree was not reworked for the grade.
-- The metal-only revision changes 10 masks. Its changed nets are routed on
-  M2 to M7 as the flow's, and no attempt was made to keep them below M6;
-  M6 and V5 change on 16 nets.
+- The metal-only revision changes 10 masks (ge13). Its changed
+  nets are routed on M2 to M7 as the flow's, and no attempt was made to keep
+  them lower.
 - The RTL's write-latency assertions fire when a run starts from a random
   state before reset has acted. The sign-off bench starts from its default
   state, and the gate-level runs from random states pass.
