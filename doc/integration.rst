@@ -12,8 +12,8 @@ Liberty models, or flat from its netlist and parasitics.
 Unless a figure names another source, it comes from the whole sign-off run
 r18 of the base revision in release 1.5, which ended in SIGNOFF PASS (see
 runs/). The base keeps the outline, pins and supply straps of its earlier
-releases. Figures of the views under "Views" were read on the release 1.4
-layout (runs v4 and v5) and were not made again on r18.
+releases. The views are made from the same layouts, and the figures under
+"Views" come from ``make views`` on them (run v6).
 
 Views
 -----
@@ -66,8 +66,8 @@ netlist and the SPEF or with the models. Every port delay counts from the
 clock's arrival at one register clock pin of the block, given in the file as
 its reference pin, for example in the base revision's ``exu_func.sdc``::
 
-    set core {-clock core_clk -reference_pin {u_wsteer.g_bank[0].g_entry[15].entry_data_q[53]$_DFF_P_/CLK}}
-    set cfg {-clock cfg_clk -reference_pin {u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK}}
+    set core {-clock core_clk -reference_pin {u_wsteer.g_bank[0].g_entry[14].entry_data_q[4]$_DFF_P_/CLK}}
+    set cfg {-clock cfg_clk -reference_pin {u_regport.cfg_wdata_q[24]$_DFFE_PP_/CLK}}
     set_input_delay {*}$core -max 410 $op_inputs
 
 The block's own constraints, from which these are written, take that
@@ -77,25 +77,25 @@ registers. ``make views`` evaluated it on each revision's routed layout with
 its SPEF, at SS, TT and FF at once, so the pin is the one nearest the mean at
 all three corners, and wrote the pin into the file in place of the call,
 with a comment that says where it came from. The chosen pins see their
-clock within 0.05 ps of the mean at every corner.
+clock within 0.16 ps of the mean at every corner.
 
 ========  ===================================================================
 revision  reference pins
 ========  ===================================================================
-base      ``core_clk``: ``u_wsteer.g_bank[0].g_entry[15].entry_data_q[53]$_DFF_P_/CLK``
+base      ``core_clk``: ``u_wsteer.g_bank[0].g_entry[14].entry_data_q[4]$_DFF_P_/CLK``
 
-          ``cfg_clk``: ``u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK``
-eco       ``core_clk``: ``u_mac_slot.g_lane[0].u_lane.accumulator1[37]$_SDFF_PP0_/CLK``
+          ``cfg_clk``: ``u_regport.cfg_wdata_q[24]$_DFFE_PP_/CLK``
+eco       ``core_clk``: ``u_wsteer.g_bank[0].g_entry[14].entry_data_q[8]$_DFF_P_/CLK``
 
-          ``cfg_clk``: ``u_regport.cfg_wdata_q[16]$_DFFE_PP_/CLK``
+          ``cfg_clk``: ``u_regport.cfg_wdata_q[24]$_DFFE_PP_/CLK``
 ========  ===================================================================
 
 The sign-off timed each corner in a session of its own, so it took the
 register nearest the mean at that corner, another pin at each. On the
-sign-off's own parasitics at SS, the base revision's pins see the clock
-0.01 ps (``core_clk``) and 0.03 ps (``cfg_clk``) from the mean, and within
-0.07 ps of the pins that the sign-off took, so a port's slack moves by less
-than 0.1 ps. Because the reference is a pin inside the block, the port
+layout's own extraction at SS, the base revision's pins see the clock
++0.08 ps (``core_clk``) and -0.04 ps (``cfg_clk``) from the mean, and the
+read-back below times both modes within 0.11 ps of the sign-off. Because
+the reference is a pin inside the block, the port
 budgets follow the clock latency that your tree gives the block, as
 described under "Port budgets".
 
@@ -112,15 +112,15 @@ default the one that ``make signoff`` leaves in ``build/``, whose report
 must name the revision's ``final.def`` with the same digest. The sign-off extracts its own parasitics
 and times the inputs of a gate one by one, so the read-back times the mode
 once more in that way on the sign-off's parasitics, and fails unless both
-slacks are within 1 ps of the sign-off's. They came within 0.1 ps in both
-modes of all three configurations (runs/views.rst). An SDC with its references dropped lands 110 ps off
-in setup and 214 ps in hold, and fails.
+slacks are within 1 ps of the sign-off's. They came within 0.17 ps in both
+modes of all five configurations (run v6, runs/views.rst). An SDC with its
+references dropped landed 110 ps off in setup and 214 ps in hold on the
+release 1.0 layout, and failed.
 
-Timed on ``exu.spef`` instead, the functional mode at SS has 49.5 ps setup
-and 18.1 ps hold slack with the inputs one by one (48.9 and 18.1 ps with the
-layout tool's default, which times inputs that carry one signal as switching
-together). The setup slack is 7.6 ps under the sign-off's, because
-``exu.spef`` is the layout tool's extraction, not the sign-off's.
+Timed on ``exu.spef`` instead, the functional mode at SS has 29.5 ps setup
+and 20.8 ps hold slack with the inputs one by one. The setup slack is 6.3 ps
+under the sign-off's, because ``exu.spef`` is the layout tool's extraction,
+not the sign-off's.
 
 The read-back of the base revision (``make views-base``) gave these results.
 
@@ -134,11 +134,11 @@ Liberty    all 462 signal pins of the abstract in each model, and the clock-to-o
            to FF
 SDC        both modes read without the sign-off command's file, 916 of 916 port
            delays against the two reference pins; on the sign-off's parasitics
-           the functional mode at SS has +57.00 ps setup and +17.40 ps hold slack
-           (r16: +57.10 and +17.38 ps), the scan shift mode +380.84 and +17.40 ps
-           (r16: +380.84 and +17.38 ps)
-netlist    213,628 instances linked, every loaded net annotated from the SPEF,
-           functional mode at SS with +48.9 ps setup and +18.1 ps hold slack
+           the functional mode at SS has +35.73 ps setup and +18.30 ps hold slack
+           (r18: +35.84 and +18.30 ps), the scan shift mode +458.67 and +18.30 ps
+           (r18: +458.63 and +18.30 ps)
+netlist    214,520 instances linked, every loaded net annotated from the SPEF,
+           functional mode at SS with +29.5 ps setup and +20.8 ps hold slack
 GDS        one top cell ``exu``, 168.750 x 86.940 um
 =========  =========================================================================
 

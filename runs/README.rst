@@ -204,4 +204,6 @@ r18,   the base with its released core, its    SIGNOFF PASS on all    `Release b
 e6,    ECO revision and the derivative,        three, recorded
 k7     ``--record``
 t3     ``make grade-eco-trace`` on ge13        equal edge for edge    `Grade ECO <grade_eco.rst>`_
+v6     ``make views`` on the five layouts of   every view read back   `Hand-off views <views.rst>`_
+       release 1.5                             within 0.17 ps
 =====  ======================================  =====================  ==============================================

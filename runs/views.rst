@@ -307,3 +307,31 @@ the sign-off's, as the base's reads up to 13.6 ps below.
 
 The other four revisions' views were not made again in this release: their
 layouts are those of v4, bit for bit.
+
+
+Release 1.5 (run v6)
+--------------------
+
+``make views`` on the five layouts of release 1.5 (r18, e6, g10, ge13, k7),
+after their recorded sign-off runs, wrote and read back every view in 155 s
+with no layout step. Each read-back on the sign-off's parasitics came
+within 1 ps of its sign-off run, as the check requires, and within 0.17 ps
+in fact:
+
+==============  ============================  ====================  ====================  ==========================
+configuration   sign-off, func at SS          read-back, func       read-back, shift      ``exu.spef``, func setup
+                (setup, hold)                 (setup, hold)         (setup, hold)         (below the sign-off)
+==============  ============================  ====================  ====================  ==========================
+base (r18)      +35.84 ps, +18.30 ps          -0.11, +0.00 ps       +0.04, +0.00 ps       +29.5 ps (6.3 ps)
+eco (e6)        +35.84 ps, +13.11 ps          -0.11, +0.07 ps       +0.04, +0.07 ps       +29.5 ps (6.3 ps)
+exu_1106 (g10)  +44.33 ps, +23.34 ps          -0.09, -0.02 ps       +0.05, -0.02 ps       +40.2 ps (4.1 ps)
+exu_1106_eco    +28.85 ps, +23.34 ps          -0.17, -0.02 ps       +0.05, -0.02 ps       +19.5 ps (9.4 ps)
+(ge13)
+exu_compact     +53.15 ps, +21.36 ps          -0.14, -0.08 ps       -0.11, -0.08 ps       +46.2 ps (7.0 ps)
+(k7)
+==============  ============================  ====================  ====================  ==========================
+
+The stand-alone SDCs of each configuration count all 916 port delays from
+their two reference pins, which see the clock within 0.16 ps of the mean at
+every corner. Every LEF has 366 north pins on M5 and 96 west pins on M4,
+and each configuration's Liberty models fall from SS to TT to FF.

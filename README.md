@@ -191,9 +191,9 @@ onto the grade's spare functions. The second lane also places the compact
 derivative, proves its placed netlist equal to the RTL, runs its early
 sign-off and its floorplan check with its own targets (`make
 compact-place`, `compact-equiv-place`, `compact-early`,
-`compact-floorplan-check`). On a clean checkout with an empty build folder
-and an empty HOME, CI's run of `make check` passed 19 of 19 steps in 358
-seconds (6 minutes).
+`compact-floorplan-check`). On a clean clone of commit 7722ea9 with an
+empty build folder and an empty HOME, CI's run of `make check` passed 19 of
+19 steps in 330 seconds (6 minutes).
 
 `make` rebuilds every result from the committed files: synthesis, the layout
 of the base (`make layout`, about 5 minutes at 4 threads), the ECO revision
@@ -259,6 +259,8 @@ commit 0867034):
 - The derivative's port registers now lie within 15.8 ps of the clock mean
   at SS (sign-off: 14.1 ps), inside 30 ps, and its hold at FF is +7.6 ps;
   both were open in release 1.4 (30.3 ps and +5.2 ps on k6).
+- `make views` wrote and read back the views of all five layouts; each
+  read-back came within 0.17 ps of its sign-off (run v6).
 
 Closed in release 1.4 (figures from k6, b7, c5, v5 and the DRC draws;
 commits 1c11c81 to c4594b5 for the flow, records after it):
@@ -382,9 +384,6 @@ Open or not done:
   of releases 1.0 to 1.4. Each layout of release 1.5 has had only its
   sign-off run's draw of 36 of the die's windows; further draws, and the
   draws of every window of the grade ECO's changed wiring, were not run.
-- `make views` was not run on the layouts of release 1.5, so the view
-  figures in the integration notes (the read-back within 0.1 ps, the flow
-  SPEF's offset) are those of v4 and v5 on the release 1.4 layouts.
 - The wiring figures of the grade's ECO (fresh global routes, congestion
   maps) and the grade's path classes were made on g7 and ge11 and not
   repeated on g10 and ge13.
@@ -411,9 +410,8 @@ Open or not done:
   equivalence check gave no answer in four setups, so it stays listed
   without a proof.
 - The handed-off `exu.spef` is the layout flow's extraction. Timed on it,
-  the worst setup slack at SS read up to 13.6 ps below the sign-off's on
-  the release 1.4 layouts, which the sign-off extracts itself
-  (runs/views.rst).
+  the worst setup slack at SS reads up to 9.4 ps below the sign-off's, which
+  extracts the layout itself (run v6, runs/views.rst).
 - Leakage recovery by an RVT swap after routing is not done (leakage is
   1.34 mW of 91.6 mW in the base and 1.35 mW of 102.6 mW in the grade).
 - The 1.0 layouts keep their spares in the rounding ECO room. The ECO of
