@@ -206,4 +206,10 @@ k7     ``--record``
 t3     ``make grade-eco-trace`` on ge13        equal edge for edge    `Grade ECO <grade_eco.rst>`_
 v6     ``make views`` on the five layouts of   every view read back   `Hand-off views <views.rst>`_
        release 1.5                             within 0.17 ps
+d4     seven further DRC draws of ge13, one    0 violations; 22 of    `DRC coverage <drc.rst>`_
+       seed each                               26 windows of changed
+                                               wiring drawn
+c6     ``make signoff`` from a clean checkout  all five layouts bit   `Release bars <release.rst>`_
+       of 7722ea9                              for bit; SIGNOFF PASS
+                                               on all five
 =====  ======================================  =====================  ==============================================

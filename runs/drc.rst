@@ -542,3 +542,35 @@ The derivative:
         0  #.###.#########.
            0123456789012345
     never drawn (4): 1,0 5,0 15,0 15,7
+
+
+Release 1.5: the changed wiring of ge13 (run d4)
+------------------------------------------------
+
+ge13's metal-only change wires 264 changed nets and 15 released held nets
+through 26 of the die's 153 windows (``make grade-eco-windows``). Its
+recorded sign-off run drew 6 of them. Seven further draws of the sign-off's
+DRC, ``signoff run signoff/exu_1106_eco.toml --only drc --seed N -j 4``
+with N = 1 to 7, each in its own output folder
+(``build/signoff-ge-drc-sN``), were run while the clean rebuild c6 ran, and
+stopped at seven to land the release:
+
+==============================  =======  ===========  ===============================  =================
+draw                            windows  new windows  markers outside the stock        stock markers
+                                                      classes
+==============================  =======  ===========  ===============================  =================
+ge13's sign-off run             36       36           0                                33,552
+seed 1                          36       24           0                                32,928
+seed 2                          36       14           0                                33,128
+seed 3                          36       7            0                                31,813
+seed 4                          36       7            0                                32,675
+seed 5                          36       10           0                                30,343
+seed 6                          36       7            0                                33,474
+seed 7                          36       2            0                                34,480
+==============================  =======  ===========  ===============================  =================
+
+Every draw passed the ``drc`` check with 0 violations. They reached 22 of
+the 26 windows of changed wiring; 16,3, 14,4, 3,7 and 2,8 (column,row) were
+never drawn, and 46 of the die's windows in all. The release 1.4 layouts'
+draws (d3) do not carry over to the layouts of release 1.5, and no further
+draws of r18, e6, g10 or k7 were run.

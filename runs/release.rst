@@ -232,6 +232,12 @@ t3     ``make grade-eco-trace``                            equal edge for edge, 
                                                            90
 k7     ``signoff run signoff/exu_compact.toml --record``   SIGNOFF PASS, 29 checks; floorplan check
                                                            10 of 10
+c6     ``make signoff`` from a clean checkout of           SIGNOFF PASS on all five configurations
+       commit 7722ea9, with an empty build folder          (28, 29, 29, 29 and 29 checks passed,
+                                                           ``record`` compared on each), own checks
+                                                           4 of 4 on each layout, the derivative's
+                                                           floorplan check 10 of 10, the grade ECO's
+                                                           trace equal; 72 min
 =====  ==================================================  ==========================================
 
 The recorded runs used the flow of commit 0867034, and each was followed
@@ -246,3 +252,11 @@ A first attempt to build the layouts side by side with ``make -j3 all``
 stopped: the makefiles are not written for parallel jobs (two jobs
 synthesized the grade at once, and one rule found no rule for an ``.odb``
 that another rule writes). ``make`` runs its stages one at a time.
+
+c6 rebuilt synthesis and all five layouts from the committed files, and
+its ``final.def`` files have the same SHA-256 as r18, e6, g10, ge13 and k7
+(``404dffce...``, ``d5ffbbb9...``, ``4f47e411...``, ``7472838a...`` and
+``b20896be...``). In the clean checkout the ``lock`` check found no locked
+copy beside it and reported not applicable; the recorded runs compared the
+lock and passed it. Nothing is open in any configuration, and no pending
+list stands in ``tb/`` or ``signoff/``.

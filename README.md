@@ -53,9 +53,14 @@ c4594b5. `make` builds the base (r18), its ECO revision (e6), the grade
 The figures of all five are from their whole sign-off runs r18, e6, g10,
 ge13 and k7, each of which ended in SIGNOFF PASS with `--record` on the
 flow of commit 0867034 and the RTL and testbench of commit d071018, and are
-recorded in the commit that follows the flow (runs/release.rst). A
-clean rebuild of these layouts by `make signoff` from a clean checkout had
-not run at that commit.
+recorded in commit 7722ea9 (runs/release.rst). `make signoff` from a clean
+checkout of 7722ea9 with an empty build folder (run c6) rebuilt all five
+layouts bit for bit (the same `final.def` as r18, e6, g10, ge13 and k7),
+gave SIGNOFF PASS on all five with each `record` check compared (28, 29,
+29, 29 and 29 checks; `lock` not applicable there, as no locked copy stands
+beside a clean checkout), passed the own checks 4 of 4 on each, the
+derivative's floorplan check and the grade ECO's trace comparison, in 72
+minutes. The commits after 7722ea9 change documents and records only.
 
 | target | specification | base (r18) | ECO revision (e6) |
 |---|---|---|---|
@@ -137,7 +142,7 @@ orientation) and shows which layers kept their wires and vias.
 | workload trace against the 983.04 MHz ECO revision's netlist | equal | equal edge for edge (run t3) |
 | power, workload at TT | | 102.6 mW |
 | static IR drop per rail | at most 3% | 2.27% VDD, 2.02% VSS |
-| DRC, LVS, routing | clean | 0 violations in the sign-off's own draw; LVS pass |
+| DRC, LVS, routing | clean | 0 violations in 8 draws, which reached 22 of the 26 windows of changed wiring (d4); LVS pass |
 | own checks | | 4 of 4 |
 
 The derivative's figures are from its whole sign-off run k7
@@ -229,8 +234,8 @@ read from `$FLOW_HOME/platforms/asap7` at run time.
 The RTL is frozen apart from the register-port mend of release 1.5 (see
 the north-edge bit order in the interface description), and all five
 configurations are signed off on it. Closed in release 1.5 (figures from
-r18, e6, g10, ge13 and k7; RTL and testbench of commit d071018, flow of
-commit 0867034):
+r18, e6, g10, ge13, k7, c6, v6 and d4; RTL and testbench of commit d071018,
+flow of commit 0867034, records after it):
 
 - A register-port read that a `cfg_rst_n` assertion cut after the core had
   served it, about 35 ns of each read, was acknowledged with
@@ -245,7 +250,8 @@ commit 0867034):
 - All five configurations are laid out again on the mended RTL and signed
   off with `--record`: r18, e6, g10, ge13 and k7 (SIGNOFF PASS, 28, 29, 29,
   30 and 29 checks), own checks 4 of 4 on each, the grade ECO's workload
-  trace equal to the 983.04 MHz ECO revision's (t3).
+  trace equal to the 983.04 MHz ECO revision's (t3). The clean rebuild c6
+  rebuilt all five bit for bit and signed each off again.
 - The base keeps its released core (164.43 x 82.62 um). The mended netlist
   had sized it one site wider (r17), which moved 285 pins and failed the
   grade's `frozen` check; the size is now set.
@@ -376,14 +382,18 @@ Open or not done:
   routed holds no longer. They lie within 0.4 um of two spares' pins.
 - Two gates of lane 0 take spares of lane 1's group (18.0 and 18.3 um away);
   every lane group keeps 17 to 21 free gates for later changes (ge13).
+- The release bars (`signoff run ... --release`) were not run on the
+  layouts of release 1.5; their whole sign-off runs, recorded and again in
+  c6, found nothing open.
 - Repeated code: the patch's port mapping stands in both the 1.0 ECO and
   the shared spare assignment, and the supply grid's removal in three
   picture scripts. A change that shared them was taken back (1bf2bbe),
   because no clean rebuild on it fitted the session.
-- The DRC draws beyond the sign-off's own (the d-series) ran on the layouts
-  of releases 1.0 to 1.4. Each layout of release 1.5 has had only its
-  sign-off run's draw of 36 of the die's windows; further draws, and the
-  draws of every window of the grade ECO's changed wiring, were not run.
+- The DRC draws beyond the sign-off's own (d1 to d3) ran on the layouts of
+  releases 1.0 to 1.4. Of the release 1.5 layouts, only ge13 had further
+  draws: 8 in all, 0 violations, reaching 22 of the 26 windows of its
+  changed wiring (16,3 14,4 3,7 2,8 never drawn; run d4). r18, e6, g10 and
+  k7 had only their sign-off runs' draws of 36 windows each.
 - The wiring figures of the grade's ECO (fresh global routes, congestion
   maps) and the grade's path classes were made on g7 and ge11 and not
   repeated on g10 and ge13.
